@@ -1,0 +1,169 @@
+=======================
+Tokay-RPO design review
+=======================
+
+Each fault below was shown by working a concrete case step by step through the plan before
+design work began, and the plan was fixed for every one of them. DR-13 to DR-16 were shown
+the same way in the refined plan, and their fixes are part of the Tokay-RPO interface
+specification. A run marked planned has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - Command A (slot 3, tag 0x21, four sectors) is dispatched and slot 3 is refilled at
+       once. With the dispatch port always ready some 32 commands leave within 600 cycles,
+       long before A's first frame, and nothing still holds A's tag or length, so A's
+       frames carry the wrong tag.
+     - A queue of eight dispatched commands (tag, length, state) in ``sched_ctrl``, and no
+       dispatch while it is full.
+     - bench run dispatch_burst (planned), with 32 queued multi-sector commands, every frame's
+       tag, word count and order checked against the reference model
+   * - DR-2
+     - high
+     - At four lanes the winner register loaded at edge 17, the descriptor SRAM sampled it
+       at 18 and its capture flops loaded at 19, one cycle over the bound. The SRAM also sat
+       on the north edge, about 1.7 mm from the dispatch pins.
+     - ``u_desc`` moved to the south edge beside ``min_reduce``, addressed straight from
+       the winner register, with its capture flops as the dispatch register. The edge table
+       sums to 10 + ceil(32/LANES).
+     - bench run decision (``FIGURE decision_cycles``), and placed timing of the
+       winner-to-address and capture-to-``disp_data`` paths (planned)
+   * - DR-3
+     - high
+     - A decision made right after each dispatch handshake waits in ``disp_data`` through
+       the previous command's service. Command C, posted during A's service and starting
+       where A ends, then loses to B, which costs three quarters of a revolution more.
+     - A decision starts on the formatter's ``disp_req``, and the bound is counted from
+       that request.
+     - bench run service_overlap (planned), in which a command posted during another's
+       service must win the next decision, checked against the model
+   * - DR-4
+     - high
+     - The window kept only the start track, so a 600-sector command ending on another
+       track gave the next decision the wrong reference. A sector pitch rounded to eighths
+       of a tick put a sequential command 20 ticks off, so a command starting where the
+       last one ended was predicted to wait almost a revolution.
+     - A command lies on one track and firmware gives its exact end angle. The descriptor
+       carries cylinder, head, start and end angle, length (1 to 255) and tag, and length 0
+       is rejected and logged.
+     - bench run sequential (planned), with sequential commands with zero wait and a rejected
+       length-0 command, against the model
+   * - DR-5
+     - medium
+     - A seek-curve update takes many ring frames and spans many decisions, and each
+       register crossed into the core on its own, so a decision could use a new D_5 with
+       the old B_5 and S_5.
+     - Ring writes go to a shadow set, and COMMIT copies the whole set between decisions.
+     - bench run curve_commit (planned), which rewrites the curve during traffic, with every
+       decision checked against the whole old or the whole new curve
+   * - DR-6
+     - high
+     - A's sector ends with ``fmt_last`` at word 300. Bank 0 never completes, banks 1 to 5
+       fill, and ``fmt_ready`` stays low until a core reset. A sector of 513 words shifts
+       every later command by one word.
+     - ``fmt_last`` marks every sector's end. A short or long sector is closed at
+       ``fmt_last``, extra words are dropped, its last frame ends with ``link_tx_abort``,
+       and tag and cause go into an eight-entry error log with an overflow bit.
+     - bench run sector_errors (planned), with a short and a long sector in mid-stream, followed
+       by a command whose data must arrive intact
+   * - DR-7
+     - high
+     - The FIFO holds A's last frame, which is on the link, and B's first frame. A link
+       reset empties both, and the core goes on with B from word 128, so the host gets B
+       without its first 1 KiB and nothing is logged.
+     - A link reset discards and logs every command with a word in the FIFO or in the
+       frame being written.
+     - bench run reset_link (planned), with a link reset at each word across a command
+       boundary, with the log and the next command checked
+   * - DR-8
+     - medium
+     - The core controller's mux followed the raw ``scan_en``, so a tester raising it
+       40 ns after the fall cut the second core pulse into a runt. Two independent capture
+       enables also let one pattern pulse both domains across untimed crossings.
+     - The mux returns to ``clk_scan`` only once the controller shows its gate closed, the
+       shortest capture window is specified (12 functional periods), and a decoded two-bit
+       field lets at most one domain pulse.
+     - controller simulation (planned) at the shortest capture window and with
+       ``scan_en`` raised early, reporting the pulse widths
+   * - DR-9
+     - medium
+     - A core reset cleared the ring handshake's holding register and acknowledge at one
+       edge while the ring's synchronized acknowledge still read 1, so the ring sampled
+       changing bits. A write pending across the reset was carried out or not depending on
+       the cycle.
+     - The core side of the handshake is cleared only by the ring reset and returns to
+       idle through the handshake. A write that meets a core reset is dropped and logged,
+       and the outcome of every phase is specified.
+     - bench run reset_core_ring (planned), with a core reset in each cycle of a ring write and
+       of a ring status read
+   * - DR-10
+     - high
+     - The farthest ``clk_core`` sink is about 2.7 mm of wire from the pin. At 0.5 ns/mm,
+       with a leaf gate and a leaf buffer, the tree alone takes 2.07 ns, and the
+       controller's two cells add 0.52 to 0.58 ns, so insertion reaches about 2.6 ns, or
+       2.75 ns with the late derate, against 2.7 ns.
+     - Trunk and top two levels on Metal4 and Metal5 at double width and spacing (about
+       0.2 ns/mm), entry clock gates as the last cell before their flops, and a budget of
+       0.6 + 1.8 + 0.3 ns.
+     - clock tree on the first placement, with insertion and skew measured per sink group
+       by the project's own script (planned)
+   * - DR-11
+     - medium
+     - With the compares and segment muxes in each lane, 4 x 864 seek-table bits leave the
+       table, and a cut across the scheduler area carries about 2,500 wires, 61% of its
+       vertical tracks, before local nets.
+     - Each lane's segment lookup sits inside ``seek_table``, so a lane sends its distance
+       and receives about 55 bits.
+     - congestion map of the first global route (planned)
+   * - DR-12
+     - low
+     - The plan left 0.9 ns for the FIFO's port B read at 150 MHz without 5% OCV on the
+       macro's 5.3 ns and a scan flop's setup, which leave about 0.5 ns.
+     - Capture flops at the pins, and port B's clock pin on an early branch using up to
+       0.3 ns of the skew budget.
+     - slow-corner setup of the port B reads after the clock tree (planned)
+   * - DR-13
+     - high
+     - The formatter holds A (tag 0x10, three sectors) and has returned one sector when the
+       core is reset. The queue is now empty, so A's two remaining sectors are taken as the
+       data of the next dispatched command C, and C's frames carry A's data.
+     - After a core reset ``fmt_flush_req`` stays 1 until ``fmt_flush_ack``. Meanwhile
+       ``fmt_ready`` is 1, every formatter word is dropped and no decision starts.
+     - bench run reset_core (planned), with a core reset while the formatter holds commands,
+       with the flush and the next command's data checked
+   * - DR-14
+     - high
+     - A link reset discards A (four sectors) after its first sector. If A's queue entry
+       were released at once, the formatter pointer would move to B and A's three
+       remaining sectors would be stored and sent as B's.
+     - A discarded command stays in the queue, marked discarded, until its remaining
+       sectors have arrived and been dropped.
+     - bench run reset_link (planned), with a multi-sector command cut after its first
+       sector
+   * - DR-15
+     - medium
+     - A core reset comes while ``link_conn_req`` is high and not yet granted. Dropping the
+       request breaks the rule that it stays up until ``link_conn_ack``, and a grant that
+       crosses the drop leaves the port layer with an open connection and no frame.
+     - The request stays up until the grant, and the frame is then one zero word with
+       ``link_tx_last`` and ``link_tx_abort``.
+     - bench run reset_core (planned), with the core reset in each cycle of a pending
+       request
+   * - DR-16
+     - medium
+     - "In flight" was not defined. If it lasted until A's last frame was delivered, a link
+       stalled for 2 ms after A's last sector leaves the reference at A's end angle while
+       the disk turns about 980 ticks on (7,200 rpm), so the decision picks a command whose
+       start has just passed, which costs almost a revolution.
+     - A command is in flight until the ``fmt_last`` of its last sector. After that the
+       reference is the tracker's position.
+     - bench run link_stall (planned), with a stalled link after the last sector, with the next
+       decision checked against the model

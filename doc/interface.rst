@@ -1,0 +1,445 @@
+=================================
+Tokay-RPO interface specification
+=================================
+
+Firmware posts read commands on the command port and reads and writes registers over the
+register ring. The servo controller reports the head position, the disk formatter asks for
+commands on the dispatch port and returns their sectors on the formatter port, and the SAS
+port layer takes the data as frames on the link port. This document gives everything that is
+seen at these ports, cycle by cycle, so that the block can be verified from it. How the
+design meets it is in the Tokay-RPO specification.
+
+Every valid/ready port transfers at a rising edge of its clock at which both signals are 1.
+A word once offered (valid at 1) stays unchanged until it is taken. LANES is the lane count
+(2 to 6, 4 at plan) and I = ceil(32/LANES).
+
+
+Ports
+=====
+
+==================  ====  =====  ========  ==============================================================
+Port                Dir   Width  Clock     Meaning
+==================  ====  =====  ========  ==============================================================
+clk_core            in    1                core clock, 115 MHz (8.695 ns), through ``u_occ_core``
+clk_link            in    1                link clock, 150 MHz (6.666 ns), through ``u_occ_link``
+clk_ring            in    1                ring clock, 25 MHz (40 ns), no controller
+clk_scan            in    1                scan shift clock, 25 MHz (40 ns), into both controllers
+rst_core_n          in    1      async     core domain reset, active low
+rst_link_n          in    1      async     link domain reset, active low
+rst_ring_n          in    1      async     ring domain reset, active low
+test_mode           in    1      static    0 functional, 1 test
+scan_en             in    1      clk_scan  1 shift, 0 capture, used only when test_mode is 1
+scan_in             in    8      see note  chain inputs, chains 0 to 5 core, 6 link, 7 ring
+scan_out            out   8      see note  chain outputs
+cmd_valid           in    1      core      command offered
+cmd_ready           out   1      core      command taken
+cmd_data            in    64     core      descriptor, format below
+ring_in_data        in    8      ring      ring byte in
+ring_in_frame       in    1      ring      1 with the first byte of a frame
+ring_out_data       out   8      ring      ring byte out
+ring_out_frame      out   1      ring      frame marker out
+servo_valid         in    1      core      one-cycle strobe per wedge report
+servo_wedge         in    8      core      wedge index, wedge *w* begins at angle 16 *w*
+servo_cyl           in    20     core      current cylinder
+servo_head          in    4      core      current head
+disp_req            in    1      core      formatter asks for its next command (level)
+disp_valid          out   1      core      dispatch register holds a command
+disp_ready          in    1      core      formatter takes it
+disp_data           out   64     core      dispatched descriptor, same format as posted
+fmt_valid           in    1      core      formatter offers a data word
+fmt_ready           out   1      core      word taken
+fmt_data            in    64     core      sector data word
+fmt_last            in    1      core      last word of a sector
+fmt_flush_req       out   1      core      formatter must cancel every command it holds
+fmt_flush_ack       in    1      core      formatter has cancelled them
+link_tx_valid       out   1      link      word offered
+link_tx_ready       in    1      link      port layer takes it
+link_tx_data        out   64     link      frame word
+link_tx_last        out   1      link      last word of a frame
+link_tx_abort       out   1      link      with link_tx_last, the frame and its command are aborted
+link_conn_req       out   1      link      connection request for one staged frame
+link_conn_tag       out   8      link      tag of the frame's command, valid with link_conn_req
+link_conn_words     out   8      link      words in the frame (1 to 128), valid with link_conn_req
+link_conn_ack       in    1      link      grant
+==================  ====  =====  ========  ==============================================================
+
+Chains 0 to 6 shift on ``clk_scan`` through the controllers. Chain 7 belongs to the ring
+domain and shifts on ``clk_ring``, so ``scan_in[7]`` and ``scan_out[7]`` are timed against
+``clk_ring``.
+
+
+Descriptor
+==========
+
+Commands are posted and dispatched in one 64-bit format. Angles are in ticks of 1/4096
+revolution.
+
+=======  ===============================  ==========================================
+Bits     Field                            Values
+=======  ===============================  ==========================================
+63:44    cylinder                         0 to 1,048,575
+43:40    head                             0 to 15
+39:28    start angle                      ticks
+27:16    end angle                        ticks, exact, on the same track
+15:8     length in 4 KiB sectors          1 to 255, 0 is rejected
+7:0      tag                              any
+=======  ===============================  ==========================================
+
+A command of length 0 is taken, logged with cause 1 and its tag, and never dispatched.
+
+
+Command port and window
+=======================
+
+A taken command is held in the intake and filed at the next edge into the lowest free slot
+of the 32-entry window. Filing waits while no slot is free or while the dispatch read holds
+the descriptor SRAM at that edge, and ``cmd_ready`` stays 0 while a held command cannot be
+filed, so the block holds at most 33 commands (32 in the window and one in the intake). A
+zero-length command stays held, with ``cmd_ready`` at 0, until its error event has been
+accepted by the log.
+
+
+Servo port
+==========
+
+At a rising edge with ``servo_valid`` at 1 the tracker takes cylinder and head, sets the
+angle to ``{servo_wedge, 4'b0}`` and clears its tick counter. Between reports, when
+TICK_PERIOD is not 0, the counter counts core cycles and the angle advances by one tick
+every TICK_PERIOD cycles. The low four bits of the angle stop at 15, so the estimate never
+passes into the next wedge before that wedge is reported. With TICK_PERIOD at 0 the angle
+holds. After a core reset the tracker is at cylinder 0, head 0, angle 0.
+
+
+Decisions and dispatch
+======================
+
+A decision starts at a rising edge of ``clk_core`` (edge 0) at which all of the following
+hold:
+
+- ``disp_req`` is 1 and no decision is running,
+- the dispatch register is empty or is emptied at this edge by a dispatch handshake,
+- at least one window entry is valid,
+- the dispatched-command queue has a free entry after this edge's push,
+- ``fmt_flush_req`` is 0, no seek-table commit is pending, and the core is not in reset.
+
+``disp_req`` is sampled only there. A decision that has started always ends with
+``disp_valid`` at 1, and ``disp_valid`` then stays 1 until the handshake.
+
+========  ====================================================================================
+Edge      Seen from outside
+========  ====================================================================================
+0         start, with a command filed at this edge taking part and one filed later
+          waiting for the next decision
+1         reference and the snapshot of valid slots are taken
+2 to I+7  lanes evaluate the window (stages in the Tokay-RPO specification, section Decision
+          pipeline)
+I + 8     winner chosen, its window entry is no longer valid
+I + 9     descriptor SRAM read, the winner's slot is free again
+I + 10    ``disp_data`` holds the winner, ``disp_valid`` is 1 after this edge
+========  ====================================================================================
+
+The decision latency is 10 + I edges, 18 at four lanes. The testbench counts it from the
+start edge (with ``disp_req`` held high, the dispatch handshake edge) to the edge after
+which ``disp_valid`` is 1, with 32 commands queued, and prints the largest count as
+``FIGURE decision_cycles N``. The limit is 10 + 32/LANES rounded up.
+
+The winner is the valid slot with the least predicted access time, ties going to the lowest
+slot, computed as in the Tokay-RPO specification, section Fields and arithmetic. The
+reference is the end position (cylinder, head, end angle) of the most recently dispatched
+command while any dispatched command is still in flight, counting the one handed over at
+edge 0. Otherwise it is the tracker's position at edge 1. A command is in flight from its
+dispatch handshake until the ``fmt_last`` of its last sector (sector number equal to its
+length) has been taken, whether its data were kept or dropped.
+
+
+Dispatched-command queue
+========================
+
+The queue holds up to eight dispatched commands in dispatch order, each with its tag,
+length and state. An entry is pushed at the dispatch handshake.
+
+Returning sectors belong to the oldest entry that still expects formatter data, and that
+pointer moves on when the ``fmt_last`` of the entry's last sector is taken. An entry is
+delivered when the last word of its last frame (the frame marked last-of-command) is taken
+on the link. It is released, oldest first, once its formatter data are complete and it is
+delivered or discarded. No decision starts while the queue would be full.
+
+
+Formatter data and frames
+=========================
+
+The six banks are given to the formatter in round-robin order 0 to 5 and read by the frame
+builder in the same order. ``fmt_ready`` is 1 when a bank is free for the current sector or
+when words are being dropped, and 0 otherwise. A normal sector is 512 words with
+``fmt_last`` on the last one.
+
+=================================  =================================================================
+Sector                             Outcome
+=================================  =================================================================
+512 words                          stored and sent as four frames of 128 words
+short (``fmt_last`` before 512)    closed at ``fmt_last``, logged with cause 2
+long (no ``fmt_last`` at 512)      words from 513 up to and including the one with ``fmt_last``
+                                   are dropped, the bank keeps 512 words, logged with cause 3
+=================================  =================================================================
+
+A short or long sector's frames are sent, the last of them ends with ``link_tx_last`` and
+``link_tx_abort``, and the remaining sectors of that command are taken and dropped. The
+command counts as delivered once that aborted frame has been taken. For example, a short
+sector of 300 words goes out as frames of 128, 128 and 44 words, the last one aborted.
+
+A frame is 128 words of one command. A short sector's last frame carries the remainder (1
+to 128 words).
+
+
+Link port
+=========
+
+The link side raises ``link_conn_req`` only for a frame whose words are all in the FIFO. The
+request rises with ``link_conn_tag`` and ``link_conn_words``, stays high with both stable
+until the edge that samples ``link_conn_ack`` at 1, and falls at that edge. The frame's words
+then go out with ``link_tx_valid`` and ``link_tx_ready``, with ``link_tx_last`` on the last
+one and ``link_tx_abort`` with it on an aborted frame. The next request is raised only after
+the last word of the frame has been taken. The link side never runs out of words inside a
+frame.
+
+
+Register ring
+=============
+
+The ring carries one byte per ``clk_ring`` cycle. A frame is six bytes, and
+``ring_in_frame`` is 1 with its first byte.
+
+====  ======================================================
+Byte  Content
+====  ======================================================
+0     control, with bit 7 read (1) or write (0), bit 6
+      served and bits 5:0 hop count
+1     register address
+2..5  data, most significant byte first
+====  ======================================================
+
+The node forwards every byte and its frame bit eight ``clk_ring`` cycles after it came in.
+
+=====================================  ====================================================
+Frame arrives with                     Node does
+=====================================  ====================================================
+served 0, hop 0, handshake idle        serves it and forwards it with served 1. A read has
+                                       its data bytes replaced by the register value. A
+                                       write is forwarded unchanged and carried out.
+served 0, hop 0, handshake busy        refuses it: forwards it with served 1 and hop 63,
+                                       which no serving node leaves, so later nodes pass
+                                       it on. Firmware sees hop 63 and repeats the frame.
+served 0, hop not 0                    forwards it with hop decremented by 1
+served 1                               forwards it unchanged
+=====================================  ====================================================
+
+A read must be acknowledged by the core within three ``clk_ring`` cycles of its request to
+be served, which the core side always meets while ``clk_core`` runs. A read that misses it
+is refused in the same way. Frames for this node
+should start at least 16 ``clk_ring`` cycles apart, or the later one may find the handshake
+busy.
+
+An access reaches the core by a four-phase request and acknowledge. The ring side holds the
+access (read or write, address, data) stable from request to acknowledge. The core side
+carries out a write, or samples a read value into a holding register, and then
+acknowledges. The holding register stays unchanged until the request falls. While a COMMIT
+copy is pending, writes are acknowledged only after the copy, and reads go on.
+
+
+Registers
+=========
+
+Registers are 32 bits at word addresses. Unlisted addresses read 0 and ignore writes.
+Shadow registers read back the shadow value.
+
+=========  ============  ==================  ================================================  =====
+Address    Name          Access              Bits                                              Reset
+=========  ============  ==================  ================================================  =====
+0x00       CAPABILITY    RO                  [7:0] LANES, [15:8] 32 window entries,
+                                             [23:16] 8 queue entries, [31:24] 6 banks
+0x01       STATUS        RO                  [5:0] valid window entries, [11:8] queue entries
+                                             used, [12] fmt_flush_req, [13] decision
+                                             running, [19:16] error log entries, [20] error
+                                             log overflow
+0x02       TICK_PERIOD   RW                  [15:0] core cycles per angle tick                 234
+0x03       SETTLE        RW, shadow          [15:0] ticks                                      0
+0x04       HEAD_SWITCH   RW, shadow          [15:0] ticks                                      0
+0x05       COMMIT        W, R                write requests the copy, read [0] copy pending
+0x06       ERR_POP       RO, read pops       [31] entry valid, [30] overflow, [11:8] cause,
+                                             [7:0] tag
+0x07       ERR_CTRL      W                   bit 0 at 1 clears the overflow bit
+0x10+k     SEG_START k   RW, shadow          [19:0] D_k (D_0 reads 0 and ignores writes)       0
+0x20+k     SEG_BASE k    RW, shadow          [15:0] B_k                                        0
+0x30+k     SEG_SLOPE k   RW, shadow          [15:0] S_k, unsigned 4.12                         0
+=========  ============  ==================  ================================================  =====
+
+COMMIT copies the whole shadow set (D, B, S, settle and head switch) into the active set at
+the first ``clk_core`` edge at which no decision is running, and no decision starts at that
+edge. A decision therefore always uses one complete set. The shadow set, the active set and
+TICK_PERIOD are reset by the core reset, so firmware must load the curve again after every
+core reset. With the reset values every seek time is 0.
+
+
+Error log
+=========
+
+The log keeps eight entries (cause and tag) in arrival order and has an overflow bit.
+
+=====  ===================================  =============================
+Cause  Event                                Tag field
+=====  ===================================  =============================
+1      zero-length command rejected         command tag
+2      short sector                         command tag
+3      long sector                          command tag
+4      command discarded by a link reset    command tag
+5      ring write dropped by a core reset   register address
+=====  ===================================  =============================
+
+A read of ERR_POP returns the oldest entry and removes it, or returns 0 in bit 31 when the
+log is empty. When the log is full, a new event sets the overflow bit and is lost.
+
+
+Where requests meet
+===================
+
+=====================================  ========================================================
+Place                                  Outcome
+=====================================  ========================================================
+descriptor SRAM, intake write and      The dispatch read wins, and the held command is filed at
+dispatch read at one edge              a later edge.
+slot reuse after dispatch              The winner's slot is free after edge I + 9 and can be
+                                       filed from edge I + 10 on, after the read has sampled
+                                       it.
+command filed at a decision's start    It takes part, because it is valid after edge 0. A
+edge                                   command filed from edge 1 on waits for the next
+                                       decision.
+bank ownership                         A bank is written only by the formatter until its
+                                       sector closes and then read only by the frame builder
+                                       until it is empty, so the two never meet on one bank.
+FIFO full                              The frame builder waits, and the bank keeps its words.
+FIFO empty                             It cannot occur inside a frame, because a frame is
+                                       requested only when all of its words are in the FIFO.
+ring write against COMMIT              A write is acknowledged only after a pending copy. A
+                                       write to COMMIT while a copy is pending waits for that
+                                       copy and then requests another.
+COMMIT against a decision              The copy waits for the first edge with no decision
+                                       running, and no decision starts at that edge.
+ring access against a core reset       It is acknowledged without effect. A read returns 0 and
+                                       a write is dropped. One entry with cause 5 is logged
+                                       after the reset ends, with the address of the last
+                                       write dropped during that reset as its tag.
+ring access against a ring reset       Frames in the ring pipeline are lost. A write not yet
+                                       carried out in the core is dropped and not logged,
+                                       and one already carried out stays.
+ring access against a link reset       There is no interaction.
+ERR_POP read against a ring reset      An entry removed by a read whose frame is then lost in
+                                       the ring reset is lost.
+log full                               A new event sets the overflow bit and is lost, unless
+                                       an ERR_POP read removes an entry at the same edge, in
+                                       which case the event is stored.
+overflow event and ERR_CTRL clear at   The overflow bit stays set.
+one edge
+two error sources at one edge          The scheduler (causes 1 and 4) goes first, then the
+                                       sector stage (2 and 3), then the ring (5). A source
+                                       holds its event until the log accepts it and holds off
+                                       its own port meanwhile, so no event is lost before the
+                                       log is full.
+link reset against a command just      A command whose last word was taken within a few core
+delivered                              cycles before the reset reached the core side may be
+                                       reported either delivered or discarded (cause 4). The
+                                       order is free, and the testbench accepts either.
+=====================================  ========================================================
+
+
+Resets
+======
+
+Each domain has its own raw reset. It is synchronized by two flops and used as a synchronous
+reset, so a domain is in reset at every edge at which its synchronized reset is 1. That
+begins two or three edges after the raw input falls and ends two or three edges after it
+rises. At every edge of a domain's reset, the ready and valid outputs of its ports are 0, so
+no port completes a transfer while the logic behind it is in reset. A transfer at the first
+edge after the reset ends is taken normally.
+
+======================  ====================================================================
+Port                    During the reset of its domain
+======================  ====================================================================
+cmd_ready               0
+disp_valid              0
+fmt_ready               0
+fmt_flush_req           1
+link_tx_valid           0, also link_tx_last and link_tx_abort
+link_conn_req           0
+ring_out_data, _frame   0
+servo, cmd, fmt inputs  ignored
+ring inputs             ignored, and arriving frames are lost
+======================  ====================================================================
+
+**Core reset alone.** The window, queue, banks, frame builder, seek tables, TICK_PERIOD,
+tracker and error log return to their reset values, and the FIFO and its frame descriptors
+are emptied on both sides. The link side reads nothing more from the FIFO but stays out of
+reset. A frame on the link ends at once with one extra word (data 0) carrying
+``link_tx_last`` and ``link_tx_abort``. A word already offered stays until it is taken and
+the extra word follows it, unless that word already carried ``link_tx_last``, in which case
+the frame simply ends. If ``link_conn_req`` is high and not yet granted, it stays high until
+``link_conn_ack``, and the frame is then the single extra word. The core side of the ring
+handshake runs on. After the reset the flush handshake below runs before any decision.
+
+**Link reset alone.** ``link_tx`` and the FIFO's link side reset, and the FIFO is emptied on
+both sides. ``link_conn_req`` and ``link_tx_valid`` fall at the first edge of the reset,
+because the port layer resets with its clock domain. The core side discards every command
+that has a word in the FIFO or in the frame being written, logs each one with cause 4, drops
+their remaining sectors from the banks and from the formatter, and goes on with the next
+command from its first word. A discarded command stays in the queue, marked discarded, until
+its remaining sectors have arrived and been dropped. The scheduler and the window are not
+affected.
+
+**Ring reset alone.** The ring pipeline and both sides of the ring handshake reset.
+``ring_out_data`` and ``ring_out_frame`` are 0, frames in the pipeline are lost, the core's
+registers are unchanged, and a ring write not yet carried out in the core is dropped and not
+logged.
+
+**Resets together.** Each domain does what its own reset does. Where two rules meet, the
+domain that drives the port decides, so with core and link in reset together no abort word
+is sent, and with core and ring in reset together a dropped write is not logged.
+
+Minimum lengths
+---------------
+
+A raw reset must reach every domain that it clears and be applied there for at least one
+edge, and all of its synchronized copies must be in reset together so that both sides of
+every crossing are cleared at once. Each copy asserts at most three periods of its clock
+after the raw fall (one edge may be missed, then two flops), so a low time of four periods
+of the slowest clock reached is enough. The two-flop synchronizers in both FIFO domains, the
+Gray pointers and the ring handshake's request and acknowledge synchronizers are reset
+directly by these copies. Every pipeline in the block has its control state reset, so one
+applied edge clears it. The clocks must run at their nominal rates during a reset.
+
+============  =================================================  ==========  =========
+Reset         Domains reached                                    Needed      Minimum
+============  =================================================  ==========  =========
+rst_core_n    core (8.695 ns), FIFO link side (6.666 ns)         4 x 8.695   100 ns
+                                                                 = 34.8 ns
+rst_link_n    link (6.666 ns), FIFO core side (8.695 ns)         34.8 ns     100 ns
+rst_ring_n    ring (40 ns), core side of the ring handshake      4 x 40      200 ns
+              (8.695 ns)                                         = 160 ns
+============  =================================================  ==========  =========
+
+The core copy of the ring reset comes straight from ``rst_ring_n`` and is in reset within
+about 35 ns (four core periods), before the ring side changes its request or held fields (at least 80 ns), so a
+ring write is either carried out whole before the reset or not at all.
+
+Formatter flush
+---------------
+
+After a core reset the queue no longer knows the commands that the formatter still holds,
+so their sectors would be taken as the data of the next dispatched command. The formatter
+must therefore cancel them.
+
+``fmt_flush_req`` is 1 during the core reset and after it until the first edge at which
+``fmt_flush_ack`` is sampled 1, where it falls. While it is 1 after the reset, ``fmt_ready``
+is 1 and every formatter word is taken and dropped, commands are still taken into the
+window, and no decision starts. The formatter raises ``fmt_flush_ack`` once it has cancelled
+every command it holds, and lowers it after it sees ``fmt_flush_req`` at 0. An acknowledge
+still at 1 when a later core reset ends would end that flush at once, so the formatter must
+lower it within 100 ns, the shortest core reset. STATUS bit 12 shows the request.

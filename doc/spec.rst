@@ -1,0 +1,521 @@
+=======================
+Tokay-RPO specification
+=======================
+
+Tokay-RPO picks the next read for a hard-disk drive. Firmware posts translated read
+commands into a window of 32 entries. When the disk formatter asks for work, the scheduler
+predicts the access time of every queued command from where the head will be, dispatches
+the earliest one and takes the end of that command as the starting point of the next
+decision. The sectors that come back from the formatter are staged in six 4 KiB banks and
+sent to the SAS port layer as 1 KiB frames on the link clock. The block is one flat level,
+``tokay_rpo``, in IHP SG13G2 at 115 MHz, with nine SRAM macros from the PDK and about
+32,000 standard cells.
+
+What is seen at the ports and registers, cycle by cycle, is given in the Tokay-RPO
+interface specification. Here we explain how the design meets it and derive the main sizes
+and margins. No synthesis or placement has been measured yet, so every cell count, area,
+delay and slack below is an estimate or a planned value unless a datasheet or LEF is named
+as its source.
+
+
+Data flow and units
+===================
+
+A command enters through ``cmd_intake``, which checks its length and files it into the
+lowest free slot. The compared fields (cylinder, head, start and end angle) go into the flop
+window and the whole descriptor into the descriptor SRAM at the slot's address.
+``pos_tracker`` follows the head from the servo's wedge reports. When the formatter raises
+``disp_req``, ``sched_ctrl`` starts a decision, the lanes evaluate the window, ``min_reduce``
+picks the winner, and the winner's descriptor is read from the SRAM straight into the
+dispatch register.
+
+The formatter's data words go through ``sector_stage`` into the banks. ``frame_builder``
+cuts each complete sector into frames and writes them into the link FIFO, and ``link_tx``
+asks the port layer for a connection for each staged frame and then sends it. ``ring_node``
+gives firmware access to the registers and the error log over the register ring.
+
+=====================  ===========  ====================================================  ==============
+Unit                   Clock        Function                                              Planned cells
+=====================  ===========  ====================================================  ==============
+``cmd_intake``         core         command port, free-slot list, length check            700
+``window``             core         32 entries of compared fields with valid bits and     2,600
+                                    one clock gate per entry
+``desc_store``         core         descriptor SRAM wrapper and dispatch register         150
+``pos_tracker``        core         head angle and cylinder, interpolated between wedges  500
+``eval_lane`` (x4)     core         access-time prediction and running minimum            3,700 each
+``min_reduce``         core         cross-lane minimum and winner register                300
+``sched_ctrl``         core         decision sequencing, dispatch port, dispatched-       1,000
+                                    command queue
+``seek_table``         core         seek curve, settle and head-switch registers with     6,200
+                                    their shadow set, one segment lookup per lane
+``sector_stage``       core         formatter port, bank ownership, bank wrappers,        1,900
+                                    capture flops and read mux
+``frame_builder``      core         frame cutting, FIFO write side, frame descriptors     700
+``link_fifo``          core, link   two 256x32 two-port macros as one 256x64 FIFO         400
+``link_tx``            link         connection handshake and word stream                  700
+``ring_node``          ring, core   ring node, register access, error log                 1,500
+``clock_ctrl`` (x2)    core, link   on-chip clock controller                              60 each
+wrappers               all          clock gates, synchronizers, SRAM wrappers             200
+=====================  ===========  ====================================================  ==============
+
+At four lanes the units add up to about 31,800 cells. LANES (2 to 6) sizes the design. It
+is set after the first synthesis to the value whose cell count comes nearest to 32,000, and
+CAPABILITY reports it.
+
+
+Fields and arithmetic
+=====================
+
+Angles are counted in ticks of 1/4096 revolution, so every step modulo one revolution is a
+truncation to 12 bits. At the reset value of TICK_PERIOD (234 core cycles per tick, which is
+115 MHz divided by 120 revolutions per second and 4096 ticks, rounded) the disk turns at
+7,200 rpm and a tick lasts 2.03 us. A translated command lies on one track and spans less
+than one revolution. Firmware gives its end angle exactly, because only firmware knows the
+zone's sector positions. The descriptor layout is in the interface specification, section
+Descriptor.
+
+For each valid slot a lane computes the access time against the reference position
+(``ref_cyl``, ``ref_head``, ``ref_angle``):
+
+.. code-block:: text
+
+   d           = |cyl - ref_cyl|                                   20 bits
+   k           = highest index in 0..15 with D_k <= d              (D_0 is 0)
+   seek        = min(0xFFFF, B_k + ((d - D_k) * S_k) >> 12)        36-bit product, truncated
+   positioning = min(0xFFFF, seek + settle)    if d > 0
+               = head_switch                   if d = 0 and head differs
+               = 0                             otherwise           16 bits
+   arrival     = (ref_angle + positioning) mod 4096
+   wait        = (start - arrival) mod 4096                        12 bits
+   access      = positioning + wait                                17 bits
+
+D_k is 20 bits, B_k 16 bits of ticks and S_k an unsigned 4.12 slope. The winner is the
+least access time, and a tie goes to the lowest slot number. The 17-bit width holds the
+largest sum (65,535 + 4,095).
+
+As an example take the reference at cylinder 1000, head 2, angle 100, with settle 40 ticks,
+head switch 30 ticks and a curve whose segment 1 starts at D_1 = 256 with B_1 = 60 and
+S_1 = 0x0200 (1/8 tick per cylinder).
+
+==========  ====  =====  =====  ===========  =======  ====  ======
+Slot        Cyl   Head   Start  Positioning  Arrival  Wait  Access
+==========  ====  =====  =====  ===========  =======  ====  ======
+4           1300  2      2000   105          205      1795  1900
+9           1000  3      300    30           130      170   200
+17          1000  2      100    0            100      0     0
+==========  ====  =====  =====  ===========  =======  ====  ======
+
+For slot 4 the distance is 300, so segment 1 applies and the seek is 60 + (44 x 512) >> 12 =
+65 ticks, plus 40 of settle. Slot 17 starts where the reference ends and wins with no wait.
+
+
+Decision pipeline
+=================
+
+Lane *l* evaluates slots *l*, *l* + LANES, *l* + 2 LANES and so on, one slot group per
+cycle, so slot *s* is wired to lane *s* mod LANES and each lane's window mux is I:1 with
+I = ceil(32/LANES). At four lanes the mux is 8:1. Every lane has six stages, and the
+running minimum in the last one compares and updates a 17-bit value and a slot number every
+cycle. That loop cannot be cut by another stage. Because each decision starts from the
+previous winner's end position, decisions cannot overlap either, so the bound is set by the
+architecture and extra stages would only lengthen it.
+
+With the decision's start at edge 0 the stages load as follows.
+
+==============  ================================================================
+Edge            What loads
+==============  ================================================================
+1               reference register and the snapshot of the 32 valid bits
+2 to I + 1      window mux register of every lane, group *g* at edge *g* + 2
+*g* + 3         stage 1 for group *g*: distance and head compare
+*g* + 4         stage 2: segment lookup inside ``seek_table``
+*g* + 5         stage 3: multiply, first half
+*g* + 6         stage 4: multiply, second half, and base added
+*g* + 7         stage 5: positioning and arrival angle
+*g* + 8         stage 6: wait, access time and running minimum
+I + 8           cross-lane minimum register (winner slot), winner's valid bit cleared
+I + 9           descriptor SRAM samples the winner slot, slot returned to the free list
+I + 10          descriptor capture flops, which are the dispatch register, ``disp_valid``
+==============  ================================================================
+
+The last group (*g* = I - 1) leaves stage 6 at edge I + 7. Counting the edges gives one for
+the reference, I for the mux, six lane stages after the last group's mux edge, and one each
+for the cross-lane minimum, the SRAM and the capture, so the latency is 1 + I + 6 + 3 =
+10 + I. The winner register drives the SRAM address directly, and the capture flops are the
+dispatch register, so nothing stands between the minimum and the port. Stages may trade work
+during timing closure, but the sum must stay 10 + I.
+
+=======  ==  ===============  =======================
+LANES    I   Latency (edges)  Limit, 10 + 32/LANES
+=======  ==  ===============  =======================
+2        16  26               26
+3        11  21               20.7
+4        8   18               18
+5        7   17               16.4
+6        6   16               15.3
+=======  ==  ===============  =======================
+
+The limit allows up to 0.99 cycles over 10 + 32/LANES, so every legal LANES meets it. With
+five or six lanes some lanes see a slot number above 31 in the last group, which is treated
+as invalid.
+
+The segment lookups sit inside ``seek_table`` so that a lane sends its 20-bit distance in
+and receives only the chosen segment's D_k, B_k and S_k with settle and head switch (about
+55 bits). Keeping the whole 864-bit table out of the lanes is what keeps the wiring of the
+scheduler area sane. The table has a shadow set that the ring writes and an active set that
+the lanes read. A write to COMMIT copies the whole shadow set into the active set at the
+first edge with no decision running, and no decision starts at that edge, so a decision
+always uses one complete curve.
+
+
+Memories
+========
+
+Sizes are from the PDK's LEF views and clock-to-output figures from its datasheets at the
+slow corner (1.08 V, 125 C, rising output).
+
+============================  ================================  ================  ===========  =========
+Instance                      Macro                             Size (um)         Area (mm2)   Clk to Q
+============================  ================================  ================  ===========  =========
+``u_desc``                    RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36    0.0505       5.22 ns
+``u_bank0`` to ``u_bank5``    RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34   0.1501 each  6.48 ns
+``u_fifo_lo``, ``u_fifo_hi``  RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97   0.0963 each  5.32 ns
+============================  ================================  ================  ===========  =========
+
+The descriptor SRAM holds slot *s* at address *s*. Only half of it is used, because 64x64 is
+the smallest 64-bit single-port macro in the kit. The intake write and the dispatch read
+share its one port, and the dispatch read has priority. Each bank holds one 4 KiB sector and
+is owned either by the formatter, while it fills, or by the frame builder, which reads it
+only once the sector is complete. The two FIFO macros hold bits 31:0 and 63:32 of a
+256-word FIFO, two frames deep, written on port A with ``clk_core`` and read on port B with
+``clk_link``.
+
+The macros are slow against the clock periods, so every read is captured by flops placed at
+the data pins, with at most a 2:1 mux between a bank pair and its capture flops. The margins
+below use a scan flop's setup of about 0.30 ns (``sg13g2_sdfrbpq_1``, slow corner), 5% late
+OCV on the macro's clock-to-output and 3% setup uncertainty.
+
+==================================  ======  ========  ======  =====  =====  ============
+Read                                Period  Clk to Q  OCV 5%  Unc.   Setup  Slack (est.)
+==================================  ======  ========  ======  =====  =====  ============
+descriptor to dispatch register     8.695   5.22      0.26    0.26   0.30   2.65
+bank pair, before the 2:1 mux       8.695   6.48      0.32    0.26   0.30   1.33
+FIFO port B                         6.666   5.32      0.27    0.20   0.30   0.58
+==================================  ======  ========  ======  =====  =====  ============
+
+All figures are in ns. The bank pair's mux takes about 0.15 ns of its 1.33 ns.
+The FIFO's port B read at 150 MHz is the tightest. After about 0.1 ns of wire and clock
+divergence it keeps about 0.5 ns. We therefore put the B_CLK pins on an early branch of the
+``clk_link`` tree, which lets the capture flops' clock arrive up to 0.3 ns later and brings
+the slack to about 0.8 ns while using part of the 0.6 ns skew budget. The lower and upper
+macro of a pair face each other across their channel, and because MX keeps the x position
+of every pin, DOUT[*i*] of both banks lies on one vertical line, 50 um apart, with its mux
+and capture flop between them.
+
+The BIST pins are tied inactive, the bit masks to all ones and A_DLY and B_DLY to 1 in the
+wrappers, as the datasheets require. At the fast corner the PDK characterizes the macros at
+1.32 V and -55 C, and we use those views with the cells' -40 C library. The macros are then
+slightly faster than at -40 C, which is on the safe side for hold.
+
+
+Frames and the queue
+====================
+
+A frame is 128 words (1 KiB) of one command, so a sector holds four frames and a command's
+data are whole frames unless a sector ends early. The frame builder writes a frame
+descriptor (tag, word count, last-of-command, abort) into a small flop FIFO only after the
+frame's last word is in the data FIFO. The link side asks for a connection only when a
+descriptor is present, so a frame that has started on the link can never run dry.
+
+Dispatched commands are kept in dispatch order in a queue of eight entries in ``sched_ctrl``
+(tag, length and state). Returning sectors belong to the oldest entry that still expects
+formatter data, and ``fmt_last`` marks each sector's last word. An entry is released once
+its formatter data are complete and it has been delivered or discarded. Eight entries cover
+every command whose data can be in the block at once. For example, with one-sector commands
+and a stalled link, one command can have only its last frame left in the FIFO, six more hold
+one bank each and one is in the formatter waiting for a bank. A ninth dispatch would only be
+a command that the formatter cannot start anyway, so no decision starts while the queue is
+full.
+
+A sector that ends before word 512, or runs past it, is closed at ``fmt_last`` and its words
+past 512 are dropped. Its last frame ends with ``link_tx_abort``, the rest of that command's
+sectors are dropped, and the event is logged with the command's tag. The error log has
+eight entries and an overflow bit and is read over the ring.
+
+
+Rates
+=====
+
+The core clock is set by the formatter. Its outer-zone peak is 28.75 M 64-bit words per
+second (230 MB/s), and 115 MHz gives four core cycles per word. The frame builder reads a
+bank at one word per core cycle, four times the fill rate, so a bank is normally free again
+within a quarter of a sector time. The link clock is set by the port layer. At 150 MHz and
+8 bytes per word it carries 1.2 GB/s, which is one 12 Gb/s lane after 8b/10b coding, so the
+link drains 5.2 times faster than the formatter fills.
+
+================================================  ============================
+Quantity                                          Value
+================================================  ============================
+formatter peak                                    28.75 M words/s
+core clock                                        115 MHz = 4 x 28.75 MHz
+one sector filled at peak (512 x 4 cycles)        2,048 cycles, 17.8 us
+one sector read by the frame builder              512 cycles, 4.45 us
+one frame at the formatter's peak                 4.45 us
+one frame on the link (128 words at 150 MHz)      0.85 us
+link                                              150 MHz x 8 bytes = 1.2 GB/s
+================================================  ============================
+
+The testbench's workload run offers one word every four core cycles for at least eight
+sectors of multi-sector commands, with the port layer granting and accepting at once, and
+prints ``FIGURE stream_mwords_per_s``. The limit is at least 28.75, which the stream can
+only meet if it never stalls the formatter.
+
+
+Clocks, modes and controllers
+=============================
+
+===========  ========  =======================  =====================================================
+Clock        Period    Source                   Reaches
+===========  ========  =======================  =====================================================
+clk_core     8.695 ns  SoC PLL, ``u_occ_core``  everything but the link and ring logic, FIFO port A
+clk_link     6.666 ns  port layer,              ``link_tx``, FIFO port B, link side of the
+                       ``u_occ_link``           synchronizers
+clk_ring     40 ns     ring, no controller      ``ring_node``
+clk_scan     40 ns     tester                   both controllers and the capture select flops
+===========  ========  =======================  =====================================================
+
+The three functional clocks are asynchronous to each other. Setup uncertainty is 3% of each
+period (0.261, 0.200 and 1.2 ns) and hold uncertainty 50 ps. Skew is held to 0.6 ns per
+domain and insertion to 2.7 ns from the block pin through the controller to every flop and
+SRAM clock pin.
+
+============  ========  ===========================  =========================================================
+Mode          SDC name  Case analysis                Clocks timed
+============  ========  ===========================  =========================================================
+functional    func      test_mode 0                  clk_core, clk_link, clk_ring
+scan shift    shift     test_mode 1, scan_en 1       clk_scan through both controllers, clk_ring, and the
+                                                     controllers' own flops on clk_core and clk_link
+capture       capture   test_mode 1, scan_en 0       clk_core, clk_link, clk_ring, each launching and
+                                                     capturing only within its own domain
+============  ========  ===========================  =========================================================
+
+Each controller passes its functional clock whenever ``test_mode`` is 0, whatever its own
+state. With ``test_mode`` at 1 it passes ``clk_scan`` while ``scan_en`` is 1. When
+``scan_en`` falls, the controller synchronizes the fall into its functional clock with two
+flops and, if the pattern selects its domain, opens a latch-based clock gate for two
+functional pulses (launch and capture) and closes it. The output mux switches only while
+both of its inputs are low, and it returns to ``clk_scan`` only when ``scan_en`` is 1 and
+the controller's own state shows the gate closed. Following the raw ``scan_en`` instead
+would cut the second pulse into a runt if the tester raised it early. The controllers' own
+flops run on the ungated functional clock and clear themselves while ``scan_en`` is 1, so
+they need no reset.
+
+The domain is chosen by a two-bit field in two flops on ``clk_scan`` that shift from
+``scan_in[0]`` while ``scan_en`` is 1. The value 01 selects the core, 10 the link, and 00
+or 11 neither, so at most one domain pulses in a pattern and no pattern can launch across an
+untimed crossing. The ring domain is shifted and captured by ``clk_ring`` from the tester.
+
+In the worst case the controller needs three edges to see the fall of ``scan_en``, one to
+start, two for the pulses and one to close the gate, seven functional periods in all. The
+shortest capture window (``scan_en`` low, ``clk_scan`` held low) is 12 functional periods,
+105 ns for the core and 80 ns for the link, which leaves five periods for the ``scan_en``
+wire and the tester's edge placement. A window of 120 ns covers both domains.
+
+Crossings are bounded with ``set_max_delay -ignore_clock_latency`` at 6.0 ns, the
+specification's limit, with ``set_false_path -hold``, in every mode and never by clock
+groups. The bound is below the fastest destination period (6.666 ns), so every bit of a Gray
+pointer settles within one period of the receiving clock. The FIFO pointers cross as Gray
+codes through two-flop synchronizers, ring accesses reach the core by a four-phase request
+and acknowledge with the request fields held, and core values return through a holding
+register that stays unchanged until the request falls.
+
+
+Resets
+======
+
+Each domain has its own active-low reset input, synchronized by two flops (``reset_sync``)
+and used as a synchronous reset. ``rst_core_n`` and ``rst_link_n`` both reach the link
+FIFO's synchronizers on each side, so a reset of either domain empties the FIFO on both
+sides. A core reset cuts the frame on the link with an abort word and asks the formatter to
+cancel its commands, a link reset discards and logs every command with data in the FIFO,
+and a ring reset leaves the core's registers alone. The core side of the ring handshake is
+reset only by the ring reset, so a core reset never changes the holding register while the
+ring may sample it. No port completes a transfer while the logic behind it is in reset. The
+outcomes, the minimum lengths (100 ns for core and link, 200 ns for ring) and their
+derivation are in the interface specification, section Resets.
+
+
+Floorplan
+=========
+
+The outline is derived from the macro areas in the LEFs, the planned standard-cell area and
+the 56% starting utilization, counted as standard cells and macros over the core area.
+
+=================================================  ==================
+Item                                               Area
+=================================================  ==================
+``u_desc``, 784.48 x 64.36 um                      0.0505 mm2
+six banks, 784.48 x 191.34 um each                 0.9006 mm2
+two FIFO macros, 702.83 x 136.97 um each           0.1925 mm2
+macros                                             1.1436 mm2
+standard cells after scan (planned)                0.65 mm2
+total                                              1.7936 mm2
+core at 56% utilization                            3.203 mm2
+core outline                                       1,790 x 1,790 um
+die, with a 25 um margin for the core ring         1,840 x 1,840 um
+=================================================  ==================
+
+The standard-cell area is a plan until the first synthesis is measured. The core is fixed
+then and joins the sign-off limits at RTL freeze.
+
+The macros are placed only in R0 or MX, because their supply pins run upright on Metal4 and
+the grid reaches them with horizontal Metal5 straps. All their signal pins are on one long
+edge (the south edge in R0), and they block Metal1 to Metal4, so only horizontal Metal5
+signals can cross them.
+
+**Bank column.** The staging macros form a column flush with the east edge of the core. The
+banks come in pairs, the lower one in MX and the upper one in R0, so that both face a common
+50 um channel that holds the pair's capture flops and 2:1 read mux. From south to north the
+column holds banks 0 and 1, banks 2 and 3, the two FIFO macros facing their own channel with
+the link logic, and banks 4 and 5. No bank's read data travel more than two pair heights to
+the FIFO.
+
+============================  ================  =========
+Group (south to north)        Height            um
+============================  ================  =========
+banks 0 and 1                 2 x 191.34 + 50   432.68
+banks 2 and 3                 2 x 191.34 + 50   432.68
+``u_fifo_lo``, ``u_fifo_hi``  2 x 136.97 + 50   323.94
+banks 4 and 5                 2 x 191.34 + 50   432.68
+column                                          1,621.98
+============================  ================  =========
+
+That leaves about 168 um of the core height for halos between the groups and at the ends.
+The FIFO macros are 81.65 um narrower than the banks, and the gap beside them on the west
+side is added to the spine.
+
+**Spine.** A vertical spine about 120 um wide runs just west of the column. It carries the
+formatter's write data up to every pair and the three pair read buses to the 3:1 mux in
+front of the FIFO. The busiest cut, just below the FIFO pair, crosses the write bus for
+banks 4 and 5 (64 data bits with about 13 address and control bits) and the read buses of
+the two southern pairs (128 bits), about 205 wires. The spine has about 500 vertical tracks
+on Metal2 and Metal4 (0.48 um pitch), so the cut is at about 40% before local nets.
+
+**Scheduler area.** The scheduler fills the remaining 885 um on the west. ``seek_table``
+with its per-lane segment lookups sits in the middle, so that only distances go in and
+segment parameters come out, and each lane sits around it with its own share of the window
+entries. The descriptor SRAM lies along the south edge of this area in MX, with its pins
+facing north, and ``min_reduce``, ``sched_ctrl`` and the dispatch capture flops sit in the
+band just above it. Command intake and the ring node sit near the west pins. The area is
+about 1.54 mm2 after the descriptor SRAM, and with about 0.57 mm2 of scheduler cells it runs
+near 37% local density, which leaves room for the lanes' wiring. Soft blockages keep cells
+out of the mouths of the bank channels.
+
+**Pins.** Signal pins use Metal1 to Metal5 only.
+
+=====  ===========================================================  =====  ======================================
+Edge   Ports                                                        Pins   Placement
+=====  ===========================================================  =====  ======================================
+West   ``cmd_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``          86     beside the intake and the ring node
+South  ``servo_*``, ``disp_*``                                      100    between the descriptor SRAM's east end
+                                                                           and the spine
+South  ``fmt_*``, ``clk_core``, ``clk_scan``, ``rst_core_n``,       90     at the foot of the spine, with
+       ``scan_*``, ``test_mode``                                           ``clk_core`` at mid-south
+East   ``link_*``, ``clk_link``, ``rst_link_n``                     88     across the mouth of the FIFO channel
+=====  ===========================================================  =====  ======================================
+
+The 88 east pins fit the 50 um mouth of the FIFO channel on Metal3 and Metal5 at about
+1.1 um pitch. No pins are placed along the bank column or under the descriptor SRAM,
+because nothing can route away from them there.
+
+
+Power grid
+==========
+
+The grid uses Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1
+straps. The TopMetal1 straps are also the block's supply pins, because TopMetal2 belongs to
+the chip. The Metal5 straps cross the macros' Metal4 supply pins and connect to them, and
+VDDARRAY! joins VDD. The static drop is held to 3% on each rail at the typical corner, with
+the activity of the testbench's workload run. The block is flat, so the whole 3% belongs to
+this level. How a chip shares it is in the integration notes.
+
+
+Clock trees and insertion
+=========================
+
+``clk_core`` enters at mid-south and its controller stands at the pin. A buffered trunk
+takes it to the centre of the core, and an H-tree from there reaches every flop and SRAM
+clock pin. The farthest sink sits in a north corner, 895 + 1,790 = 2,685 um of wire from the
+pin. With the best repeated default-rule wire (about 0.5 ns/mm at the slow corner), a leaf
+gate and a leaf buffer, the tree alone would take about 2.07 ns, and with the controller's
+two cells (0.52 to 0.58 ns) and 5% late derate insertion would reach about 2.75 ns, over the
+2.7 ns limit. We therefore route the trunk and the top two tree levels on Metal4 and Metal5
+at double width and spacing (about 0.2 ns/mm) and make each window entry's clock gate the
+last cell before its flops.
+
+=====================================  ========  ==========  ===============
+Part of the farthest path              Wire      Rate        Delay (est.)
+=====================================  ========  ==========  ===============
+controller, two cells                                        0.52 to 0.58 ns
+trunk, pin to centre                   0.90 mm   0.2 ns/mm   0.18 ns
+tree levels 1 and 2                    1.34 mm   0.2 ns/mm   0.27 ns
+leaf wiring                            0.45 mm   0.5 ns/mm   0.22 ns
+leaf gate and leaf buffer                                    0.72 ns
+total                                                        1.91 to 1.97 ns
+total with 5% late derate                                    2.01 to 2.07 ns
+=====================================  ========  ==========  ===============
+
+The budget is 0.6 ns through the controller, 1.8 ns of tree and 0.3 ns of margin, which
+adds up to the 2.7 ns limit, and the estimate fits it with the derate included. The tree is
+built on the first placement and its insertion and skew are measured per sink group by the
+project's own script before the outline is frozen.
+
+``clk_link`` enters on the east edge beside the FIFO channel, and its controller stands
+there. Its sinks (``link_tx``, FIFO port B and the link side of the synchronizers) lie
+within a few hundred microns, with the FIFO's B_CLK pins on an early branch as described
+under Memories. ``clk_ring`` enters on the west edge beside the ring node. ``clk_scan``
+enters beside ``clk_core`` and reaches ``u_occ_link`` on the same double-width rule.
+
+Setup is closed at the slow corner with 5% OCV and 3% uncertainty, and hold at the slow and
+fast corners with 50 ps. The first placed run must come within 5% of the period at the slow
+corner with scan flops, clock gates, OCV and uncertainty in. Long paths are fixed in the RTL
+while that is cheap, with the lanes and the bank read mux as the first suspects.
+
+
+Sign-off
+========
+
+There is one level, ``tokay_rpo``, configured in ``signoff/tokay_rpo.toml``. It includes the
+locked limits in ``signoff/tokay_rpo.limits.toml`` and names the modes ``func``, ``shift``
+and ``capture``. Because the block is flat, sign-off's own timing is the flat timing.
+
+=================================  =============================================
+Check                              Limit
+=================================  =============================================
+corners                            slow 1.08 V 125 C, typical 1.20 V 25 C,
+                                   fast 1.32 V -40 C
+setup                              slow corner, 5% OCV, 3% uncertainty
+hold                               slow and fast corners, 50 ps
+routing layers                     signals Metal1 to Metal5, supply TopMetal1
+static IR drop                     3% per rail
+crossings                          6.0 ns
+cells                              at most 64,000
+``FIGURE decision_cycles``         at most 10 + 32/LANES, rounded up
+``FIGURE lanes``                   2 to 6
+``FIGURE stream_mwords_per_s``     at least 28.75
+=================================  =============================================
+
+The testbench prints ``FIGURE decision_cycles N`` (the largest over the decision run)
+together with ``FIGURE lanes N``, which it reads from CAPABILITY over the ring. The
+project's own scripts add a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the controller simulation
+(two full-width pulses after ``scan_en`` falls, no runt, clean shift, with pulse widths
+reported) and the insertion and skew measurement per sink group. The die-area goal joins the
+limits at RTL freeze.
+
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. The freeze will be declared later, once the first synthesis has
+fixed LANES and the outline.
