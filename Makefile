@@ -1,0 +1,231 @@
+# Tokay-RPO: synthesis, layout and hand-off views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN := tokay_rpo
+NUM_CORES := 8
+export NUM_CORES
+
+RTL ?= $(sort $(wildcard rtl/*.v))
+SDC ?= constraints/flow.sdc
+VIEWS_SDC ?= constraints/func.sdc
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SCAN_OUT_PORTS := scan_out
+
+# Build folders; the real path, because some tools refuse a link
+BUILD := $(shell mkdir -p build && cd build && pwd -P)
+FLOW_WORK := $(BUILD)/flow
+SYNTH_DIR := $(FLOW_WORK)/synth
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+CI_DIR := $(FLOW_WORK)/ci
+VIEWS := $(BUILD)/views
+STAMPS := $(FLOW_WORK)/stamps
+
+include tools/tools.mk
+
+SCAN_CHAIN_LIMIT := $(shell sed -n 's/^export SCAN_CHAIN_LIMIT = //p' flow/config.mk)
+
+# Inputs of each stage, beside the stage before it
+SYNTH_INPUTS = $(RTL) $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl \
+	flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
+GLOBALPLACE_INPUTS = flow/config.mk flow/scan.tcl
+PLACE_INPUTS = flow/config.mk
+CTS_INPUTS = flow/config.mk flow/cts.tcl
+GLOBALROUTE_INPUTS = flow/config.mk flow/route.tcl
+ROUTE_INPUTS = flow/config.mk
+GDS_INPUTS = flow/config.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	SDC_FILE=$(abspath $(SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan globalplace place cts globalroute route gds views ci-flow ci equivalence picture clean FORCE
+.PHONY: bench early floorplan-check xprop occ scan-shift clock-insertion signoff signoff-run
+all: gds
+
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/tokay_rpo.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_CHECKS ?= lock,design,bench
+
+# What CI runs: the bench and its checks, the flow through global placement, equivalence
+# of that netlist, the constraints on the placed design, and the floorplan and scan targets
+ci: bench ci-flow equivalence early floorplan-check xprop occ
+
+# Stage keys: a stage runs again only when the content of its inputs changes
+define stage_key
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) /dev/null; echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS),$(RTL) $(SDC) $(SYNTH_CMD))
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
+	$(call stage_key,$< $(FLOORPLAN_INPUTS),floorplan)
+$(STAMPS)/globalplace.key: $(STAMPS)/floorplan.done FORCE
+	$(call stage_key,$< $(GLOBALPLACE_INPUTS),globalplace)
+$(STAMPS)/place.key: $(STAMPS)/globalplace.done FORCE
+	$(call stage_key,$< $(PLACE_INPUTS),place)
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	$(call stage_key,$< $(CTS_INPUTS),cts)
+$(STAMPS)/globalroute.key: $(STAMPS)/cts.done FORCE
+	$(call stage_key,$< $(GLOBALROUTE_INPUTS),globalroute)
+$(STAMPS)/route.key: $(STAMPS)/globalroute.done FORCE
+	$(call stage_key,$< $(ROUTE_INPUTS),route)
+$(STAMPS)/gds.key: $(STAMPS)/route.done FORCE
+	$(call stage_key,$< $(GDS_INPUTS),gds)
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	@test -n "$(RTL)" || { echo "No RTL in rtl/"; exit 1; }
+	@test -f $(SDC) || { echo "No constraints: $(SDC)"; exit 1; }
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(RESULTS) $(LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/stages \
+		$(abspath $(SDC)) $(abspath $(RTL)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $< $@
+
+# Floorplan: outline, macros, pins, scan flops, power grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	$(ORFS) do-floorplan
+	cp $< $@
+
+# Global placement, pins, and the scan chains stitched by location
+globalplace: $(STAMPS)/globalplace.done
+$(STAMPS)/globalplace.done: $(STAMPS)/globalplace.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+# Repair and detailed placement
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(ORFS) do-cts
+	cp $< $@
+
+globalroute: $(STAMPS)/globalroute.done
+$(STAMPS)/globalroute.done: $(STAMPS)/globalroute.key
+	$(ORFS) do-5_1_grt
+	cp $< $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+gds: $(STAMPS)/gds.done
+$(STAMPS)/gds.done: $(STAMPS)/gds.key
+	$(ORFS) do-finish do-gds
+	cp $< $@
+
+# Restart one stage: make redo-place
+redo-%:
+	rm -f $(STAMPS)/$*.key $(STAMPS)/$*.done
+	$(MAKE) $*
+
+# CI: through global placement, then the checks on the stitched design
+ci-flow: $(CI_DIR)/checks.done
+$(CI_DIR)/checks.done: $(STAMPS)/globalplace.done flow/checks.tcl
+	@mkdir -p $(CI_DIR)
+	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(RESULTS) CI_DIR=$(CI_DIR) SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/checks.tcl 2>&1 | tee $(CI_DIR)/checks.log
+	@grep -q "^Checks: passed" $(CI_DIR)/checks.log
+	touch $@
+
+# Hand-off views of the routed block; the timing views are of the functional mode
+views: $(STAMPS)/gds.done
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	for corner in slow fast; do \
+		VIEW_CORNER=$$corner CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$$corner.log || exit 1; \
+	done
+
+# Layout picture, routed if there is a routed layout
+picture:
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) CI_DIR=$(CI_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" PICTURE=$(BUILD)/tokay_rpo.png \
+		$(PICTURE_EXE) -no_init -no_splash -exit flow/picture.tcl
+
+# Sign-off of the sources: lock, design description, bench (and mutants, coverage where listed)
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench 2>&1 | tee $(BUILD)/bench.log
+	@tail -1 $(BUILD)/bench.log | grep -qE "SIGNOFF (PARTIAL|PASS|OPEN)"
+
+# Constraints and taps on the placed design, every mode and corner
+early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DIR)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/early 2>&1 | tee $(BUILD)/early.log
+	@tail -1 $(BUILD)/early.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
+
+# Floorplan and scan targets of the placed design and the flow's settings
+FLOORPLAN_DEF ?= $(CI_DIR)/$(DESIGN)_placed.def
+floorplan-check: ci-flow
+	DEF_FILE=$(FLOORPLAN_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/floorplan_check.log
+
+# Four-state start-up check of the RTL
+xprop:
+	XPROP_DIR=$(BUILD)/xprop $(XPROP_CMD)
+
+# Clock controller simulation with pulse widths
+occ:
+	OCC_OUT=$(BUILD)/occ $(OCC_CMD)
+
+# Scan flush through every chain of the final netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+scan-shift: $(STAMPS)/gds.done
+	SCAN_DIR=$(BUILD)/scan NETLIST=$(SCAN_NETLIST) CHAINS=$(RESULTS)/scan_chains.txt $(SCAN_SHIFT_CMD)
+
+# Clock insertion and skew per sink group on the routed layout at the slow corner
+clock-insertion: $(STAMPS)/gds.done
+	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	DEF_FILE=$(RESULTS)/6_final.def SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(CLOCK_SPEF) \
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(BUILD)/clock_insertion.txt \
+		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(BUILD)/clock_insertion.log
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/tokay_rpo/parasitics/slow_1p08V_125C.spef
+
+# Whole sign-off from a clean checkout: every stage to GDS, the command, and the own scripts
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views picture
+	-$(MAKE) signoff-run
+	-$(MAKE) clock-insertion
+	-$(MAKE) scan-shift
+	-$(MAKE) xprop
+	-$(MAKE) occ
+	-$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
+	@echo "sign-off finished: see $(BUILD)/signoff.log and the own checks above"
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/tokay_rpo 2>&1 | tee $(BUILD)/signoff.log
+
+clean:
+	rm -rf $(FLOW_WORK) $(VIEWS) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
+
+FORCE:

@@ -1,0 +1,23 @@
+# Picture of the routed layout, or of the placed one before routing
+
+set results $::env(RESULTS_DIR)
+set def ""
+foreach candidate [list $results/6_final.def $::env(CI_DIR)/tokay_rpo_placed.def] {
+  if {[file exists $candidate]} {
+    set def $candidate
+    break
+  }
+}
+if {$def eq ""} {
+  error "Picture: no layout; run the flow first"
+}
+
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+  read_lef $::env(SRAM_DIR)/lef/$macro.lef
+}
+read_def $def
+
+save_image -width 1200 $::env(PICTURE)
+puts "Picture: $::env(PICTURE) from $def"

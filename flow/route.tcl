@@ -1,0 +1,7 @@
+# Global-route capacity by layer
+
+# Metal2 and Metal3 carry the cells' pin access, so they are derated most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run below decided something about the layout flow. Timing is the flow's own
+(flow constraints, slow corner for setup, both corners for hold), not sign-off.
+A dash means that the run did not reach the stage where the figure is taken.
+
+======================  =============  ========  ========  =========  =====================  ===  ======================
+Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-route overflow  DRC  Area (um2)
+======================  =============  ========  ========  =========  =====================  ===  ======================
+`first-placement`_      global place   -0.610    -0.749    \-         \-                     \-   769,309 cells, 56.7 %
+`metal5-straps`_        power grid     \-        \-        \-         \-                     \-   \-
+`clock-skew-bound`_     clock tree     +0.52     0         +0.10      \-                     \-   \-
+`first-route`_          GDS            +0.35     0         +0.04      none beyond tracks     0    1,906,157 design, 56 %
+`spine-density`_        global route   +0.40     0         +0.10      none beyond tracks     \-   \-
+`capture-select-path`_  GDS            -1.22     -4.49     +0.04      none beyond tracks     0    1,906,108 design, 56 %
+`place-density`_        global route   -1.13     -2.31     \-         none beyond tracks     \-   \-
+======================  =============  ========  ========  =========  =====================  ===  ======================
+
+.. _first-placement: first-placement.rst
+.. _metal5-straps: metal5-straps.rst
+.. _clock-skew-bound: clock-skew-bound.rst
+.. _first-route: first-route.rst
+.. _spine-density: spine-density.rst
+.. _capture-select-path: capture-select-path.rst
+.. _place-density: place-density.rst
