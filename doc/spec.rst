@@ -58,9 +58,24 @@ Unit                   Clock        Function                                    
 wrappers               all          clock gates, synchronizers, SRAM wrappers             200
 =====================  ===========  ====================================================  ==============
 
-At four lanes the units add up to about 31,800 cells. LANES (2 to 6) sizes the design. It
-is set after the first synthesis to the value whose cell count comes nearest to 32,000, and
-CAPABILITY reports it.
+At four lanes the plan's estimates add up to about 31,800 cells. LANES (2 to 6) sizes the
+design, and it is set to the value whose synthesized cell count comes nearest to 32,000.
+CAPABILITY reports it. The first synthesis of the whole block gave the counts below (run
+lanes-sizing), so LANES is 3 and a decision takes 10 + 11 = 21 core cycles.
+
+=====  ==========  =========
+LANES  Cells       Registers
+=====  ==========  =========
+2      27,471      5,603
+3      32,464      5,952
+4      36,976      6,301
+5      42,202      6,650
+=====  ==========  =========
+
+The seek table came out at about 16,000 cells at four lanes against the plan's 6,200,
+because each lane's lookup holds 15 parallel compares of 20 bits and a 16-way mux of 52
+bits, and the shadow and active sets take 1,664 flops. That is why four lanes land well
+above 32,000.
 
 
 Fields and arithmetic

@@ -1,6 +1,6 @@
 // Tokay-RPO rotational-position-ordering read scheduler
 module tokay_rpo #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input         clk_core,
     input         clk_link,
