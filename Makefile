@@ -38,12 +38,12 @@ SCAN_CHAIN_LIMIT := $(shell sed -n 's/^export SCAN_CHAIN_LIMIT = //p' flow/confi
 SYNTH_INPUTS = $(RTL) $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
-GLOBALPLACE_INPUTS = flow/config.mk flow/scan.tcl
+GLOBALPLACE_INPUTS = flow/config.mk flow/scan.tcl flow/ports.tcl
 PLACE_INPUTS = flow/config.mk
-CTS_INPUTS = flow/config.mk flow/cts.tcl
-GLOBALROUTE_INPUTS = flow/config.mk flow/route.tcl
+CTS_INPUTS = flow/config.mk flow/clock_gates.tcl flow/cts.tcl
+GLOBALROUTE_INPUTS = flow/config.mk flow/route.tcl flow/route_ports.tcl flow/ports.tcl
 ROUTE_INPUTS = flow/config.mk
-GDS_INPUTS = flow/config.mk
+GDS_INPUTS = flow/config.mk flow/port_check.tcl flow/ports.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan globalplace place cts globalroute route gds views ci-flow ci equivalence picture clean FORCE
-.PHONY: bench early floorplan-check xprop occ scan-shift clock-insertion signoff signoff-run
+.PHONY: bench early floorplan-check xprop occ scan-shift clock-insertion ir-drop signoff signoff-run
 all: gds
 
 SIGNOFF := signoff
@@ -136,6 +136,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 gds: $(STAMPS)/gds.done
 $(STAMPS)/gds.done: $(STAMPS)/gds.key
 	$(ORFS) do-finish do-gds
+	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(LOGS)/6_port_check.log
 	cp $< $@
 
 # Restart one stage: make redo-place
@@ -210,12 +213,19 @@ clock-insertion: $(STAMPS)/gds.done
 		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(BUILD)/clock_insertion.log
 CLOCK_SPEF ?= $(SIGNOFF_OUT)/tokay_rpo/parasitics/slow_1p08V_125C.spef
 
+# Static drop of the routed grid at the typical corner, fed at the ends of the supply pins
+ir-drop: $(STAMPS)/gds.done
+	CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/ir_drop.tcl 2>&1 | tee $(LOGS)/6_ir_drop.log
+
 # Whole sign-off from a clean checkout: every stage to GDS, the command, and the own scripts
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views picture
 	-$(MAKE) signoff-run
 	-$(MAKE) clock-insertion
+	-$(MAKE) ir-drop
 	-$(MAKE) scan-shift
 	-$(MAKE) xprop
 	-$(MAKE) occ

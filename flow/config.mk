@@ -45,7 +45,11 @@ export SCAN_CHAIN_LIMIT = 800
 # Clock tree
 # Leaves of eight for the kit's fanout limit; skew held to 0.45 ns, leaving 0.15 ns of
 # the specification's 0.6 ns for routing. A buffer distance only deepened the tree here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.45
+# The trunks get their own rule after the tree (cts.tcl), none from the tree builder.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.45 \
+  -apply_ndr none
+# The window's clock gates are copied first, one for every eight flops.
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts.tcl
 # Hold into the SRAMs needs a margin of its own at the fast corner.
@@ -53,4 +57,5 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route_ports.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

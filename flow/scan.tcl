@@ -255,4 +255,9 @@ if {[placed_share] < 0.5} {
 
   # New cells join the supply nets
   global_connect
+
+  # The chains reach scan_in ports that had no load when the ports were buffered.
+  source $::env(LAYOUT_SCRIPTS)/ports.tcl
+  buffer_open_ports stitch
+  check_port_buffers
 }

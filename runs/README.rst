@@ -15,6 +15,9 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `spine-density`_        global route   +0.40     0         +0.10      none beyond tracks     \-   \-
 `capture-select-path`_  GDS            -1.22     -4.49     +0.04      none beyond tracks     0    1,906,108 design, 56 %
 `place-density`_        global route   -1.13     -2.31     \-         none beyond tracks     \-   \-
+`port-buffers`_         GDS            +0.258    0         +0.058     1,522 over, 247 short  0    1,839,476 design, 56 %
+`clock-trunks`_         GDS            +0.187    0         +0.075     1,045 over, 86 short   0    1,834,319 design, 56 %
+`metal5-core-straps`_   power grid     \-        \-        \-         \-                     \-   \-
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -24,3 +27,6 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _spine-density: spine-density.rst
 .. _capture-select-path: capture-select-path.rst
 .. _place-density: place-density.rst
+.. _port-buffers: port-buffers.rst
+.. _clock-trunks: clock-trunks.rst
+.. _metal5-core-straps: metal5-core-straps.rst
