@@ -48,7 +48,7 @@ export SCAN_CHAIN_LIMIT = 800
 # The trunks get their own rule after the tree (cts.tcl), none from the tree builder.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.45 \
   -apply_ndr none
-# The window's clock gates are copied first, one for every eight flops.
+# The window's clock gates are copied first, one for every four flops or fewer.
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts.tcl

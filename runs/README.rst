@@ -18,6 +18,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `port-buffers`_         GDS            +0.258    0         +0.058     1,522 over, 247 short  0    1,839,476 design, 56 %
 `clock-trunks`_         GDS            +0.187    0         +0.075     1,045 over, 86 short   0    1,834,319 design, 56 %
 `metal5-core-straps`_   power grid     \-        \-        \-         \-                     \-   \-
+`clock-gate-groups`_    GDS            +0.210    0         +0.047     889 over, 34 short     0    1,846,668 design, 57 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -30,3 +31,4 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _port-buffers: port-buffers.rst
 .. _clock-trunks: clock-trunks.rst
 .. _metal5-core-straps: metal5-core-straps.rst
+.. _clock-gate-groups: clock-gate-groups.rst
