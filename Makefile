@@ -163,7 +163,7 @@ views: $(STAMPS)/gds.done
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
 		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
 		$(LAYOUT_CMD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$$corner.log || exit 1; \

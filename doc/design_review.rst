@@ -167,3 +167,49 @@ specification. A run marked planned has not been made yet.
        reference is the tracker's position.
      - bench run link_stall (planned), with a stalled link after the last sector, with the next
        decision checked against the model
+   * - DR-17
+     - medium
+     - Node N's handshake is still busy when a write for it arrives, and N forwards the
+       frame as it came (served 0, hop 0). Node N+1 reads that as its own frame, carries
+       the write out on its registers and marks it served, so firmware never repeats it.
+     - A refused frame leaves with served 1 and hop 63, which no serving node produces,
+       so later nodes pass it on and firmware sees the refusal. A read acknowledged too
+       late is refused the same way.
+     - bench run with a ring frame sent while the handshake is busy, checking the refusal
+   * - DR-18
+     - medium
+     - ``fmt_ready``, ``disp_valid``, ``link_tx_valid`` and ``link_conn_req`` are
+       registered, so at the first edge with the synchronized reset at 1 they still show
+       their old value, and a word or a command is taken at that edge and then lost.
+     - Each of them is held at 0 by its domain's synchronized reset as well.
+     - bench checks of every handshake output while its domain is in reset
+   * - DR-19
+     - medium
+     - The specification had every link output at 0 while the FIFO's link side is in reset,
+       but a core reset puts that side in reset too, and DR-15 needs the pending request and
+       the abort word to go out during it.
+     - Only the link reset forces the link outputs to 0. A core reset stops the FIFO reads
+       and ends the frame as DR-15 says.
+     - bench run with a core reset during a link transfer
+   * - DR-20
+     - low
+     - A's last word is taken by the port layer two core cycles before a link reset. The
+       consumed descriptor has not yet crossed to the core side, so A is counted as
+       discarded and logged with cause 4 although the host has it.
+     - None in the logic, because the crossing needs that time. The specification states
+       that either outcome may occur in that window, and firmware treats a cause-4 entry
+       for a fully received command as void.
+     - bench run reset_link, which accepts either outcome only inside that window
+   * - DR-21
+     - low
+     - Chain 7 holds the ring flops, which shift on ``clk_ring``, yet ``scan_in[7]`` and
+       ``scan_out[7]`` were listed on ``clk_scan``.
+     - Chain 7's ports are timed on ``clk_ring``, and the tester pulses ``clk_ring`` during
+       shift.
+     - shift-mode timing at sign-off, and the scan flush of chain 7 on the final netlist
+   * - DR-22
+     - medium
+     - A reset empties the data FIFO but leaves a frame descriptor, so the link side asks
+       for a connection for a frame that has no data.
+     - The descriptor queue is emptied together with the data FIFO by either reset.
+     - bench runs with link and core resets during frame handover

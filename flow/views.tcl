@@ -1,7 +1,7 @@
 # Timing view of one corner, and the abstract, from the finished layout
 
 set corner $::env(VIEW_CORNER)
-set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 foreach macro $::env(MACROS) {
   read_liberty $::env(SRAM_DIR)/lib/${macro}_[lindex $suffix 1].lib
