@@ -450,7 +450,10 @@ Power grid
 The grid uses Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1
 straps. The TopMetal1 straps are also the block's supply pins, because TopMetal2 belongs to
 the chip. The Metal5 straps cross the macros' Metal4 supply pins and connect to them, and
-VDDARRAY! joins VDD. The static drop is held to 3% on each rail at the typical corner, with
+VDDARRAY! joins VDD. Over the standard-cell area the rails reach TopMetal1 through via
+stacks, and the Metal5 straps stand only over the macros, because the grid generator keeps
+rail vias out of a band around every Metal5 strap and then fails (runs metal5-straps and
+metal5-core-straps). The drop stays far below its limit without them (run signoff-first). The static drop is held to 3% on each rail at the typical corner, with
 the activity of the testbench's workload run. The block is flat, so the whole 3% belongs to
 this level. How a chip shares it is in the integration notes.
 
@@ -491,10 +494,43 @@ within a few hundred microns, with the FIFO's B_CLK pins on an early branch as d
 under Memories. ``clk_ring`` enters on the west edge beside the ring node. ``clk_scan``
 enters beside ``clk_core`` and reaches ``u_occ_link`` on the same double-width rule.
 
+On the routed layout the project's own measurement (``make clock-insertion``, slow corner,
+late arrivals with derates) gives the figures below (run clock-gate-groups). Each window
+entry's clock gate is copied so that a copy drives at most four flops within 100 um, which
+keeps the gate the last cell before its flops and its output slew under 150 ps.
+
+==========  ============  ================  ==============  ==========
+Clock       Sinks         Insertion (ns)    Skew (ns)       Limit
+==========  ============  ================  ==============  ==========
+clk_core    flops, SRAMs  1.38 to 1.70      0.44            2.7 / 0.6
+clk_link    flops, B_CLK  1.33 to 1.59      0.26            2.7 / 0.6
+==========  ============  ================  ==============  ==========
+
 Setup is closed at the slow corner with 5% OCV and 3% uncertainty, and hold at the slow and
 fast corners with 50 ps. The first placed run must come within 5% of the period at the slow
 corner with scan flops, clock gates, OCV and uncertainty in. Long paths are fixed in the RTL
 while that is cheap, with the lanes and the bank read mux as the first suspects.
+
+
+Timing exceptions
+=================
+
+Every exception in the constraints has its reason beside it. Three kinds act inside one
+clock, so they rest on the arguments below rather than on the timer.
+
+- In capture the arcs from each scan flop's clock to its scan input are disabled. With
+  ``scan_en`` at 0 every scan flop takes D, so the scan input is never sampled in capture.
+- In capture the chain tails (``scan_out``) have a multicycle of four setup and three hold
+  periods of their domain clock. The two capture pulses come by the fifth functional edge
+  after ``scan_en`` falls (two synchronizer flops, one state step, two pulses), and the
+  shortest capture window is twelve periods, so a tail has settled seven periods before
+  ``scan_en`` rises and the tester strobes it. The controller simulation asserts that the
+  second pulse rises within five periods (plus the controller's cell delay) of the fall.
+- The hold checks into the FIFO pointer synchronizers and the descriptor registers are
+  removed in every mode. In func and capture these are crossings between unrelated clocks.
+  In shift both sides run on ``clk_scan``, but ``scan_en`` is 1 at every scan flop's enable,
+  so those flops take their scan input and their D pins are never sampled. The scan flush
+  of the final netlist shows every chain shifting correctly.
 
 
 Sign-off

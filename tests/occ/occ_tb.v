@@ -43,6 +43,8 @@ module occ_tb;
     reg     level_known [0:1];
     real    last_rise [0:1];
     real    last_fall [0:1];
+    real    last_capture_rise [0:1];
+    real    scan_en_fall;
     integer window_pulses [0:1];
     reg     source_pending [0:1];
     reg     source_armed [0:1];
@@ -198,6 +200,7 @@ module occ_tb;
                     seen_pulses[domain][bucket[domain]] = seen_pulses[domain][bucket[domain]] + 1;
                 end else if (bucket[domain] != IGNORE) begin
                     window_pulses[domain] = window_pulses[domain] + 1;
+                    last_capture_rise[domain] = now;
                 end
             end else begin
                 if (level_known[domain] && rise_bucket[domain] != IGNORE) begin
@@ -292,6 +295,15 @@ module occ_tb;
                        domain, case_index, window_pulses[domain], $realtime, expected);
                 fail_count;
             end
+
+            // The capture multicycle on the chain tails rests on this: the second pulse rises by
+            // the fifth functional edge after scan_en falls, plus the controller's own cell delay.
+            if (expected > 0 && window_pulses[domain] == expected &&
+                last_capture_rise[domain] > scan_en_fall + 5.0 * 2.0 * half_period[domain] + 0.5) begin
+                $error("domain %0d case %0d: last capture pulse at %0.3f ns, later than five periods after scan_en fell at %0.3f ns",
+                       domain, case_index, last_capture_rise[domain], scan_en_fall);
+                fail_count;
+            end
         end
     endtask
 
@@ -307,6 +319,7 @@ module occ_tb;
             set_bucket(CORE, core_case);
             set_bucket(LINK, link_case);
             scan_en = 1'b0;
+            scan_en_fall = $realtime;
 
             #(rise_time);
             scan_en = 1'b1;
