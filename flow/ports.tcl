@@ -54,7 +54,8 @@ proc unbuffered_ports {} {
   return $found
 }
 
-# The port keeps a short net of its own to a buffer at its pin. The net is marked
+# The port keeps its own net, so the netlist's port and net names stay equal, and the
+# logic moves to a new net behind a buffer at the pin. The port nets are then marked
 # dont_touch, so that repair can size the buffer but neither bypass nor rebuffer it.
 proc buffer_open_ports {stage} {
   set block [ord::get_db_block]
@@ -63,11 +64,16 @@ proc buffer_open_ports {stage} {
   foreach entry [unbuffered_ports] {
     lassign $entry bterm direction
     set name [$bterm getName]
-    set logic_net [$bterm getNet]
-    set port_net [odb::dbNet_create $block "port_net_${stage}_$count"]
+    set port_net [$bterm getNet]
+    set logic_net [odb::dbNet_create $block "port_net_${stage}_$count"]
     set buffer [odb::dbInst_create $block $master "port_buffer_${stage}_$count"]
-    $bterm disconnect
-    $bterm connect $port_net
+    foreach iterm [$port_net getITerms] {
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
     if {$direction eq "INPUT"} {
       [$buffer findITerm A] connect $port_net
       [$buffer findITerm X] connect $logic_net
