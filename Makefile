@@ -161,12 +161,16 @@ views: $(STAMPS)/gds.done
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
 		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
 		$(LAYOUT_CMD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$$corner.log || exit 1; \
+	done
+	for mode in func shift capture; do \
+		MODE=$$mode MODE_SDC=$(abspath constraints/$$mode.sdc) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/mode_sdc.tcl 2>&1 | tee $(VIEWS)/sdc_$$mode.log || exit 1; \
 	done
 
 # Layout picture, routed if there is a routed layout

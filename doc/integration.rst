@@ -34,7 +34,8 @@ Liberty model, and the chip's clock tree must balance the block's clock pins aga
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed database into ``build/handoff/``.
+``make views`` builds the views from the routed database into ``build/views/``. Each timing
+model is written in a session that loads only its own corner.
 
 ==================  ====================================================  ==========================
 View                File                                                  Note
@@ -43,9 +44,8 @@ layout              ``tokay_rpo.gds``                                     merged
                                                                           SRAM layouts
 abstract            ``tokay_rpo.lef``                                     pins, obstructions,
                                                                           TopMetal1 supply pins
-timing model        ``tokay_rpo_slow_1p08V_125C.lib``,                    one per corner
-                    ``tokay_rpo_typ_1p20V_25C.lib``,
-                    ``tokay_rpo_fast_1p32V_m40C.lib``
+timing model        ``tokay_rpo_slow.lib``, ``tokay_rpo_typ.lib``,        one per corner
+                    ``tokay_rpo_fast.lib``
 netlist             ``tokay_rpo.v``                                       scan-inserted, as routed
 parasitics          ``tokay_rpo.spef``                                    extracted from the routed
                                                                           block
