@@ -51,13 +51,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan globalplace place cts globalroute route gds views ci-flow ci equivalence picture clean FORCE
-.PHONY: bench early floorplan-check xprop occ scan-shift clock-insertion ir-drop signoff signoff-run
+.PHONY: bench early floorplan-check xprop xprop-netlist occ scan-shift clock-insertion ir-drop signoff signoff-run
 all: gds
 
 SIGNOFF := signoff
+SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG := signoff/tokay_rpo.toml
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # What CI runs: the bench and its checks, the flow through global placement, equivalence
 # of that netlist, the constraints on the placed design, and the floorplan and scan targets
@@ -181,12 +182,12 @@ picture:
 
 # Sign-off of the sources: lock, design description, bench (and mutants, coverage where listed)
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench 2>&1 | tee $(BUILD)/bench.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench 2>&1 | tee $(BUILD)/bench.log
 	@tail -1 $(BUILD)/bench.log | grep -qE "SIGNOFF (PARTIAL|PASS|OPEN)"
 
 # Constraints and taps on the placed design, every mode and corner
 early: ci-flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DIR)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/early 2>&1 | tee $(BUILD)/early.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_DIR)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/early 2>&1 | tee $(BUILD)/early.log
 	@tail -1 $(BUILD)/early.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
 
 # Floorplan and scan targets of the placed design and the flow's settings
@@ -198,6 +199,10 @@ floorplan-check: ci-flow
 # Four-state start-up check of the RTL
 xprop:
 	XPROP_DIR=$(BUILD)/xprop $(XPROP_CMD)
+
+# The same on the final netlist
+xprop-netlist: $(STAMPS)/gds.done
+	XPROP_DIR=$(BUILD)/xprop_netlist NETLIST=$(RESULTS)/6_final.v $(XPROP_CMD)
 
 # Clock controller simulation with pulse widths
 occ:
@@ -232,12 +237,13 @@ signoff:
 	-$(MAKE) ir-drop
 	-$(MAKE) scan-shift
 	-$(MAKE) xprop
+	-$(MAKE) xprop-netlist
 	-$(MAKE) occ
 	-$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
 	@echo "sign-off finished: see $(BUILD)/signoff.log and the own checks above"
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/tokay_rpo 2>&1 | tee $(BUILD)/signoff.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)/tokay_rpo 2>&1 | tee $(BUILD)/signoff.log
 
 clean:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png

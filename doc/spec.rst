@@ -568,5 +568,23 @@ limits at RTL freeze.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. The freeze will be declared later, once the first synthesis has
-fixed LANES and the outline.
+The RTL is frozen at commit 562b67c, where the first whole sign-off run (signoff-full1)
+covered 98.0% of its lines and 97.6% of its branches. From here an RTL change needs a
+reason from a report, a review or a failing test, and coverage is part of CI.
+
+=====================================  ================================
+Figure at the freeze                   Value
+=====================================  ================================
+LANES                                  3
+synthesized cells                      32,429
+standard-cell area, synthesized        537,000 um2
+standard-cell area, routed             700,750 um2
+macro area                             1,143,637 um2
+core                                   1805.28 x 1806.84 um
+die                                    1855.20 x 1859.76 um
+utilization at the floorplan           55.9%
+=====================================  ================================
+
+The routed area includes the scan flops, the clock trees, the window's clock-gate copies and
+the repair buffers. The outline was computed from 56% utilization with the scan-replaced cell
+area and is fixed from here on.

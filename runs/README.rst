@@ -3,7 +3,9 @@ Runs
 
 Each run below decided something about the layout flow. Timing is the flow's own
 (flow constraints, slow corner for setup, both corners for hold), not sign-off.
-A dash means that the run did not reach the stage where the figure is taken.
+A dash means that the run did not reach the stage where the figure is taken. The rows
+lanes-sizing, signoff-first and signoff-full1 are synthesis and sign-off runs. Their timing is
+sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-route overflow  DRC  Area (um2)
@@ -19,6 +21,9 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `clock-trunks`_         GDS            +0.187    0         +0.075     1,045 over, 86 short   0    1,834,319 design, 56 %
 `metal5-core-straps`_   power grid     \-        \-        \-         \-                     \-   \-
 `clock-gate-groups`_    GDS            +0.210    0         +0.047     889 over, 34 short     0    1,846,668 design, 57 %
+`lanes-sizing`_         synthesis      \-        \-        \-         \-                     \-   32,464 cells at LANES 3
+`signoff-first`_        sign-off       +0.024    0         +0.048     \-                     \-   32,429 cells, 56 %
+`signoff-full1`_        sign-off       +0.004    0         +0.027     \-                     0    32,429 cells, 56.5 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -32,3 +37,6 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _clock-trunks: clock-trunks.rst
 .. _metal5-core-straps: metal5-core-straps.rst
 .. _clock-gate-groups: clock-gate-groups.rst
+.. _lanes-sizing: lanes-sizing.rst
+.. _signoff-first: signoff-first.rst
+.. _signoff-full1: signoff-full1.rst
