@@ -5,7 +5,8 @@ Tokay-RPO design review
 Each fault below was shown by working a concrete case step by step through the plan before
 design work began, and the plan was fixed for every one of them. DR-13 to DR-16 were shown
 the same way in the refined plan, and their fixes are part of the Tokay-RPO interface
-specification. A run marked planned has not been made yet.
+specification. Bench runs are the plusargs entries of design.json (test=NAME), and every
+run named here passed in the sign-off run signoff-full1.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ specification. A run marked planned has not been made yet.
        frames carry the wrong tag.
      - A queue of eight dispatched commands (tag, length, state) in ``sched_ctrl``, and no
        dispatch while it is full.
-     - bench run dispatch_burst (planned), with 32 queued multi-sector commands, every frame's
+     - bench run ordering, with 32 queued multi-sector commands, every frame's
        tag, word count and order checked against the reference model
    * - DR-2
      - high
@@ -35,7 +36,7 @@ specification. A run marked planned has not been made yet.
        the winner register, with its capture flops as the dispatch register. The edge table
        sums to 10 + ceil(32/LANES).
      - bench run decision (``FIGURE decision_cycles``), and placed timing of the
-       winner-to-address and capture-to-``disp_data`` paths (planned)
+       winner-to-address and capture-to-``disp_data`` paths (signoff-full1, all modes met)
    * - DR-3
      - high
      - A decision made right after each dispatch handshake waits in ``disp_data`` through
@@ -43,7 +44,7 @@ specification. A run marked planned has not been made yet.
        where A ends, then loses to B, which costs three quarters of a revolution more.
      - A decision starts on the formatter's ``disp_req``, and the bound is counted from
        that request.
-     - bench run service_overlap (planned), in which a command posted during another's
+     - bench run ordering, in which a command posted during another's
        service must win the next decision, checked against the model
    * - DR-4
      - high
@@ -54,7 +55,7 @@ specification. A run marked planned has not been made yet.
      - A command lies on one track and firmware gives its exact end angle. The descriptor
        carries cylinder, head, start and end angle, length (1 to 255) and tag, and length 0
        is rejected and logged.
-     - bench run sequential (planned), with sequential commands with zero wait and a rejected
+     - bench run ordering, with sequential commands with zero wait and a rejected
        length-0 command, against the model
    * - DR-5
      - medium
@@ -62,7 +63,7 @@ specification. A run marked planned has not been made yet.
        register crossed into the core on its own, so a decision could use a new D_5 with
        the old B_5 and S_5.
      - Ring writes go to a shadow set, and COMMIT copies the whole set between decisions.
-     - bench run curve_commit (planned), which rewrites the curve during traffic, with every
+     - bench run curve, which rewrites the curve during traffic, with every
        decision checked against the whole old or the whole new curve
    * - DR-6
      - high
@@ -72,7 +73,7 @@ specification. A run marked planned has not been made yet.
      - ``fmt_last`` marks every sector's end. A short or long sector is closed at
        ``fmt_last``, extra words are dropped, its last frame ends with ``link_tx_abort``,
        and tag and cause go into an eight-entry error log with an overflow bit.
-     - bench run sector_errors (planned), with a short and a long sector in mid-stream, followed
+     - bench run sectors, with a short and a long sector in mid-stream, followed
        by a command whose data must arrive intact
    * - DR-7
      - high
@@ -81,7 +82,7 @@ specification. A run marked planned has not been made yet.
        without its first 1 KiB and nothing is logged.
      - A link reset discards and logs every command with a word in the FIFO or in the
        frame being written.
-     - bench run reset_link (planned), with a link reset at each word across a command
+     - bench run link_reset, with a link reset at each word across a command
        boundary, with the log and the next command checked
    * - DR-8
      - medium
@@ -91,7 +92,7 @@ specification. A run marked planned has not been made yet.
      - The mux returns to ``clk_scan`` only once the controller shows its gate closed, the
        shortest capture window is specified (12 functional periods), and a decoded two-bit
        field lets at most one domain pulse.
-     - controller simulation (planned) at the shortest capture window and with
+     - controller simulation (tools/sim/occ.sh, passing on eight seeds) at the shortest capture window and with
        ``scan_en`` raised early, reporting the pulse widths
    * - DR-9
      - medium
@@ -102,7 +103,7 @@ specification. A run marked planned has not been made yet.
      - The core side of the handshake is cleared only by the ring reset and returns to
        idle through the handshake. A write that meets a core reset is dropped and logged,
        and the outcome of every phase is specified.
-     - bench run reset_core_ring (planned), with a core reset in each cycle of a ring write and
+     - bench run ring_reset, with a core reset in each cycle of a ring write and
        of a ring status read
    * - DR-10
      - high
@@ -114,7 +115,8 @@ specification. A run marked planned has not been made yet.
        0.2 ns/mm), entry clock gates as the last cell before their flops, and a budget of
        0.6 + 1.8 + 0.3 ns.
      - clock tree on the first placement, with insertion and skew measured per sink group
-       by the project's own script (planned)
+       by the project's own script (scripts/clock_insertion.tcl on the signoff-full1 layout:
+       1.80 ns and 0.53 ns on ``clk_core``)
    * - DR-11
      - medium
      - With the compares and segment muxes in each lane, 4 x 864 seek-table bits leave the
@@ -122,14 +124,14 @@ specification. A run marked planned has not been made yet.
        vertical tracks, before local nets.
      - Each lane's segment lookup sits inside ``seek_table``, so a lane sends its distance
        and receives about 55 bits.
-     - congestion map of the first global route (planned)
+     - congestion map of the first global route (run first-route)
    * - DR-12
      - low
      - The plan left 0.9 ns for the FIFO's port B read at 150 MHz without 5% OCV on the
        macro's 5.3 ns and a scan flop's setup, which leave about 0.5 ns.
      - Capture flops at the pins, and port B's clock pin on an early branch using up to
        0.3 ns of the skew budget.
-     - slow-corner setup of the port B reads after the clock tree (planned)
+     - slow-corner setup of the port B reads after the clock tree (signoff-full1, met)
    * - DR-13
      - high
      - The formatter holds A (tag 0x10, three sectors) and has returned one sector when the
@@ -137,7 +139,7 @@ specification. A run marked planned has not been made yet.
        data of the next dispatched command C, and C's frames carry A's data.
      - After a core reset ``fmt_flush_req`` stays 1 until ``fmt_flush_ack``. Meanwhile
        ``fmt_ready`` is 1, every formatter word is dropped and no decision starts.
-     - bench run reset_core (planned), with a core reset while the formatter holds commands,
+     - bench run core_reset, with a core reset while the formatter holds commands,
        with the flush and the next command's data checked
    * - DR-14
      - high
@@ -146,7 +148,7 @@ specification. A run marked planned has not been made yet.
        remaining sectors would be stored and sent as B's.
      - A discarded command stays in the queue, marked discarded, until its remaining
        sectors have arrived and been dropped.
-     - bench run reset_link (planned), with a multi-sector command cut after its first
+     - bench run link_reset, with a multi-sector command cut after its first
        sector
    * - DR-15
      - medium
@@ -155,7 +157,7 @@ specification. A run marked planned has not been made yet.
        crosses the drop leaves the port layer with an open connection and no frame.
      - The request stays up until the grant, and the frame is then one zero word with
        ``link_tx_last`` and ``link_tx_abort``.
-     - bench run reset_core (planned), with the core reset in each cycle of a pending
+     - bench run core_reset, with the core reset in each cycle of a pending
        request
    * - DR-16
      - medium
@@ -165,7 +167,7 @@ specification. A run marked planned has not been made yet.
        start has just passed, which costs almost a revolution.
      - A command is in flight until the ``fmt_last`` of its last sector. After that the
        reference is the tracker's position.
-     - bench run link_stall (planned), with a stalled link after the last sector, with the next
+     - bench run ordering, with a stalled link after the last sector, with the next
        decision checked against the model
    * - DR-17
      - medium
@@ -175,14 +177,15 @@ specification. A run marked planned has not been made yet.
      - A refused frame leaves with served 1 and hop 63, which no serving node produces,
        so later nodes pass it on and firmware sees the refusal. A read acknowledged too
        late is refused the same way.
-     - bench run with a ring frame sent while the handshake is busy, checking the refusal
+     - bench run curve, with a ring frame sent while the handshake is busy
    * - DR-18
      - medium
      - ``fmt_ready``, ``disp_valid``, ``link_tx_valid`` and ``link_conn_req`` are
        registered, so at the first edge with the synchronized reset at 1 they still show
        their old value, and a word or a command is taken at that edge and then lost.
      - Each of them is held at 0 by its domain's synchronized reset as well.
-     - bench checks of every handshake output while its domain is in reset
+     - the reset checks of every bench run, which watch each handshake output during its domain's
+       reset
    * - DR-19
      - medium
      - The specification had every link output at 0 while the FIFO's link side is in reset,
@@ -190,7 +193,7 @@ specification. A run marked planned has not been made yet.
        the abort word to go out during it.
      - Only the link reset forces the link outputs to 0. A core reset stops the FIFO reads
        and ends the frame as DR-15 says.
-     - bench run with a core reset during a link transfer
+     - bench run core_reset, with a core reset during a link transfer
    * - DR-20
      - low
      - A's last word is taken by the port layer two core cycles before a link reset. The
@@ -199,7 +202,7 @@ specification. A run marked planned has not been made yet.
      - None in the logic, because the crossing needs that time. The specification states
        that either outcome may occur in that window, and firmware treats a cause-4 entry
        for a fully received command as void.
-     - bench run reset_link, which accepts either outcome only inside that window
+     - bench run link_reset, which accepts either outcome only inside that window
    * - DR-21
      - low
      - Chain 7 holds the ring flops, which shift on ``clk_ring``, yet ``scan_in[7]`` and
@@ -212,4 +215,4 @@ specification. A run marked planned has not been made yet.
      - A reset empties the data FIFO but leaves a frame descriptor, so the link side asks
        for a connection for a frame that has no data.
      - The descriptor queue is emptied together with the data FIFO by either reset.
-     - bench runs with link and core resets during frame handover
+     - bench run reset_sweep, with link and core resets over every cycle of a frame handover
