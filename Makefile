@@ -242,8 +242,9 @@ signoff:
 	-$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
 	@echo "sign-off finished: see $(BUILD)/signoff.log and the own checks above"
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)/tokay_rpo 2>&1 | tee $(BUILD)/signoff.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tokay_rpo 2>&1 | tee $(BUILD)/signoff.log
 
 clean:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png

@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 foreach port $::env(SCAN_OUT_PORTS) {
   foreach bterm [$block getBTerms] {
     if {[regexp "^${port}(\\\[\\d+\\\])?$" [$bterm getName]]} {
+      # the port nets are held dont_touch for repair; this copy only feeds the proof
+      set net [$bterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
       odb::dbBTerm_destroy $bterm
     }
   }
