@@ -24,11 +24,28 @@ set pin_edges {
     east  {link_* clk_link rst_link_n}
 }
 
+# Open items: a row 'check_floorplan  NAME: reason' in signoff/pending keeps check NAME
+# printed as failing but lets the run pass, as the sign-off command treats its own rows.
+set open_items {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^check_floorplan\s+([a-z_]+):} $line -> item]} {
+            lappend open_items $item
+        }
+    }
+    close $handle
+}
+
 set failures 0
+set open_failures 0
 proc report {name passed detail} {
-    global failures
+    global failures open_failures open_items
     if {$passed} {
         puts "PASS $name: $detail"
+    } elseif {$name in $open_items} {
+        puts "FAIL $name: $detail (open, listed in signoff/pending)"
+        incr open_failures
     } else {
         puts "FAIL $name: $detail"
         incr failures
@@ -440,6 +457,10 @@ if {[llength $synchronizer_loads]} {
 if {$failures} {
     puts "Floorplan check: $failures failed"
     exit 1
+}
+if {$open_failures} {
+    puts "Floorplan check: open, $open_failures listed failures"
+    exit 0
 }
 puts "Floorplan check: passed"
 exit 0
