@@ -55,7 +55,9 @@
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=reset_random +seed=10"
+      "+test=reset_random +seed=10",
+      "+test=segments +seed=11",
+      "+test=queue +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
