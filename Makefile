@@ -239,7 +239,7 @@ signoff:
 	-$(MAKE) xprop
 	-$(MAKE) xprop-netlist
 	-$(MAKE) occ
-	-$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
+	-$(MAKE) floorplan-check
 	@echo "sign-off finished: see $(BUILD)/signoff.log and the own checks above"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv

@@ -4,7 +4,7 @@ Runs
 Each run below decided something about the layout flow. Timing is the flow's own
 (flow constraints, slow corner for setup, both corners for hold), not sign-off.
 A dash means that the run did not reach the stage where the figure is taken. The rows
-lanes-sizing, signoff-first and signoff-full1 are synthesis and sign-off runs. Their timing is
+lanes-sizing, signoff-first, signoff-full1 and signoff-final are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 ======================  =============  ========  ========  =========  =====================  ===  ======================
@@ -24,6 +24,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `lanes-sizing`_         synthesis      \-        \-        \-         \-                     \-   32,464 cells at LANES 3
 `signoff-first`_        sign-off       +0.024    0         +0.048     \-                     \-   32,429 cells, 56 %
 `signoff-full1`_        sign-off       +0.004    0         +0.027     \-                     0    32,429 cells, 56.5 %
+`signoff-final`_        sign-off       +0.004    0         +0.027     \-                     0    32,429 cells, 56.5 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -40,3 +41,4 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _lanes-sizing: lanes-sizing.rst
 .. _signoff-first: signoff-first.rst
 .. _signoff-full1: signoff-full1.rst
+.. _signoff-final: signoff-final.rst
