@@ -7,7 +7,7 @@ rtl=${RTL_DIR:-$root/rtl}
 out=${OCC_OUT:-$root/build/occ}
 seeds=${OCC_SEEDS:-"1 2 3 4 5 6 7 8"}
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sdf=$root/tests/occ/occ_cells.sdf
+sdf=$root/tests/cases/occ_cells.sdf
 
 # File list
 mkdir -p "$out"

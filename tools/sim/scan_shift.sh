@@ -33,7 +33,7 @@ plusargs=$(sed -n 's/^Scan: chain \([0-9]*\), \([0-9]*\) flops.*/+length\1=\2/p'
 # four-state start would leave them unknown in the gates, so the flops start at random values.
 status=0
 poppy sim -f "$out/files.f" --top scan_shift_tb --seed 1 -initreg random:7 -DFUNCTIONAL $plusargs \
-    +sdf="$root/tests/scan/flop_delays.sdf" > "$out/scan_shift.log" 2>&1 || status=$?
+    +sdf="$root/tests/cases/flop_delays.sdf" > "$out/scan_shift.log" 2>&1 || status=$?
 grep -E "^SCAN" "$out/scan_shift.log" || true
 if [ "$status" -ne 0 ] || ! grep -q "^SCAN PASS" "$out/scan_shift.log"; then
     echo "scan-shift: FAIL (see $out/scan_shift.log)"
