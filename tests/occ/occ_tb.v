@@ -385,7 +385,7 @@ module occ_tb;
 
     initial begin
         if (!$value$plusargs("sdf=%s", sdf_file)) begin
-            sdf_file = "occ_cells.sdf";
+            sdf_file = "tests/cases/occ_cells.sdf";
         end
         $sdf_annotate(sdf_file, occ_tb);
     end
