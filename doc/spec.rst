@@ -336,6 +336,32 @@ shortest capture window (``scan_en`` low, ``clk_scan`` held low) is 12 functiona
 105 ns for the core and 80 ns for the link, which leaves five periods for the ``scan_en``
 wire and the tester's edge placement. A window of 120 ns covers both domains.
 
+Scan chains
+-----------
+
+The port list fixes eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), and no chain mixes
+clocks, so the chains follow the flop count of each domain. At LANES 3 the netlist has 5,418
+flops on ``clk_core``, 409 on ``clk_link`` and 111 on ``clk_ring``. Six chains take the core
+flops, one the link flops and one the ring flops. The core chains are balanced to within one
+flop, which gives 5,418 / 6 = 903 flops each, and that is the target that the floorplan and
+scan check holds (at most 903 flops a chain, the six core chains within one flop of each
+other). The earlier estimate of about 800 came from the planned flop count before the lanes
+were sized.
+
+=====  ========  ================  ==========
+Chain  Clock     Flops at LANES 3  Shifted by
+=====  ========  ================  ==========
+0-5    clk_core  903 each          clk_scan
+6      clk_link  409               clk_scan
+7      clk_ring  111               clk_ring
+=====  ========  ================  ==========
+
+A pattern shifts for as long as the longest chain. At 25 MHz that is 903 x 40 ns = 36.12 us,
+and with the 120 ns capture window one pattern takes about 36.24 us, since the unload of one
+pattern overlaps the load of the next. The link and ring chains are shorter and finish
+within the same shift. Moving flops between the core chains would not shorten this, and a
+ninth chain would need a port.
+
 Crossings are bounded with ``set_max_delay -ignore_clock_latency`` at 6.0 ns, the
 specification's limit, with ``set_false_path -hold``, in every mode and never by clock
 groups. The bound is below the fastest destination period (6.666 ns), so every bit of a Gray

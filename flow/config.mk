@@ -40,7 +40,7 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan.tcl
 export SCAN_CHAINS_CORE = 6
-export SCAN_CHAIN_LIMIT = 800
+export SCAN_CHAIN_LIMIT = 903
 
 # Clock tree
 # Leaves of eight for the kit's fanout limit; skew held to 0.45 ns, leaving 0.15 ns of

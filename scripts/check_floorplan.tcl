@@ -17,7 +17,8 @@ set channel_width 50.0
 set top_signal_layer Metal5
 set supply_layer TopMetal1
 set chain_count 8
-set chain_limit 800
+set core_chain_count 6
+set chain_limit 903
 set pin_edges {
     west  {cmd_* ring_* clk_ring rst_ring_n}
     south {servo_* disp_* fmt_* scan_* test_mode clk_core clk_scan rst_core_n}
@@ -383,6 +384,7 @@ proc first_stage {inst} {
 }
 
 set chain_reports {}
+set core_lengths {}
 set bad_chains {}
 set synchronizer_ends {}
 set synchronizer_loads {}
@@ -423,6 +425,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set length [llength $flops]
     set domain_list [dict keys $domains]
+    if {$index < $core_chain_count} {
+        lappend core_lengths $length
+    }
     lappend chain_reports "$index: $length [join $domain_list /]"
     if {$end ne "scan_out\[$index\]"} {
         lappend bad_chains "chain $index ends at $end"
@@ -443,8 +448,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
     }
 }
+# The six core chains are balanced to within one flop
+if {[llength $core_lengths] == $core_chain_count} {
+    set core_sorted [lsort -integer $core_lengths]
+    if {[lindex $core_sorted end] - [lindex $core_sorted 0] > 1} {
+        lappend bad_chains "core chains range from [lindex $core_sorted 0] to [lindex $core_sorted end] flops"
+    }
+}
 report scan_chains [expr {![llength $bad_chains]}] \
-    [expr {[llength $bad_chains] ? [join $bad_chains {; }] : "$chain_count chains, single-domain, at most $chain_limit flops ([join $chain_reports {, }])"}]
+    [expr {[llength $bad_chains] ? [join $bad_chains {; }] : "$chain_count chains, single-domain, at most $chain_limit flops, core chains within one flop ([join $chain_reports {, }])"}]
 report scan_synchronizers [expr {![llength $synchronizer_ends]}] \
     [expr {[llength $synchronizer_ends] ? [join $synchronizer_ends {; }] : "no chain ends on a synchronizer's first stage"}]
 
