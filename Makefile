@@ -21,7 +21,7 @@ SCAN_OUT_PORTS := scan_out
 
 # Build folders; the real path, because some tools refuse a link
 BUILD := $(shell mkdir -p build && cd build && pwd -P)
-FLOW_WORK := $(BUILD)/flow
+FLOW_WORK ?= $(BUILD)/flow
 SYNTH_DIR := $(FLOW_WORK)/synth
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
