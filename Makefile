@@ -64,10 +64,11 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 # of that netlist, the constraints on the placed design, and the floorplan and scan targets
 ci: bench ci-flow equivalence early floorplan-check xprop occ
 
-# Stage keys: a stage runs again only when the content of its inputs changes
+# Stage keys: a stage runs again only when the content of its inputs changes. Only the
+# digests count, so a copy of the project and its build in another folder redoes nothing.
 define stage_key
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1) /dev/null; echo "$(2)"; } | sha256sum > $@.new
+	@{ sha256sum $(1) /dev/null | cut -d" " -f1; echo "$(2)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
