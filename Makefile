@@ -43,6 +43,7 @@ PLACE_INPUTS = flow/config.mk
 CTS_INPUTS = flow/config.mk flow/clock_gates.tcl flow/cts.tcl
 GLOBALROUTE_INPUTS = flow/config.mk flow/route.tcl flow/route_ports.tcl flow/ports.tcl
 ROUTE_INPUTS = flow/config.mk
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/fastroute.tcl flow/route.tcl
 GDS_INPUTS = flow/config.mk flow/port_check.tcl flow/ports.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -50,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan globalplace place cts globalroute route gds views ci-flow ci equivalence picture clean FORCE
+.PHONY: all synth floorplan globalplace place cts globalroute route eco gds views ci-flow ci equivalence picture clean FORCE
 .PHONY: bench early floorplan-check xprop xprop-netlist occ scan-shift clock-insertion ir-drop signoff signoff-run
 all: gds
 
@@ -86,7 +87,9 @@ $(STAMPS)/globalroute.key: $(STAMPS)/cts.done FORCE
 	$(call stage_key,$< $(GLOBALROUTE_INPUTS),globalroute)
 $(STAMPS)/route.key: $(STAMPS)/globalroute.done FORCE
 	$(call stage_key,$< $(ROUTE_INPUTS),route)
-$(STAMPS)/gds.key: $(STAMPS)/route.done FORCE
+$(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
+	$(call stage_key,$< $(ECO_INPUTS),eco)
+$(STAMPS)/gds.key: $(STAMPS)/eco.done FORCE
 	$(call stage_key,$< $(GDS_INPUTS),gds)
 
 # Synthesis
@@ -135,8 +138,17 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
+# Post-route ECO: sizing and buffering, then an incremental route
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $< $@
+
+# The finish reads 5_route.odb, so the ECO's result is copied there each time. The route
+# stage writes that file too, and a rerun of it alone must not undo the ECO.
 gds: $(STAMPS)/gds.done
 $(STAMPS)/gds.done: $(STAMPS)/gds.key
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \

@@ -25,6 +25,8 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `signoff-first`_        sign-off       +0.024    0         +0.048     \-                     \-   32,429 cells, 56 %
 `signoff-full1`_        sign-off       +0.004    0         +0.027     \-                     0    32,429 cells, 56.5 %
 `signoff-final`_        sign-off       +0.004    0         +0.027     \-                     0    32,429 cells, 56.5 %
+`post-route-eco`_       GDS            +0.149    0         +0.134     10 over, 0 short       0    1,846,949 design, 57 %
+`metal5-rail-straps`_   GDS            +0.059    0         +0.135     2,620 over, 382 short  0    1,847,047 design, 57 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -42,3 +44,5 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _signoff-first: signoff-first.rst
 .. _signoff-full1: signoff-full1.rst
 .. _signoff-final: signoff-final.rst
+.. _post-route-eco: post-route-eco.rst
+.. _metal5-rail-straps: metal5-rail-straps.rst
