@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan globalplace place cts globalroute route eco gds views ci-flow ci equivalence picture clean FORCE
-.PHONY: bench early floorplan-check xprop xprop-netlist occ scan-shift clock-insertion ir-drop signoff signoff-run
+.PHONY: bench early floorplan-check xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
 SIGNOFF := signoff
@@ -170,22 +170,51 @@ $(CI_DIR)/checks.done: $(STAMPS)/globalplace.done flow/checks.tcl
 	@grep -q "^Checks: passed" $(CI_DIR)/checks.log
 	touch $@
 
-# Hand-off views of the routed block; the timing views are of the functional mode
+# Hand-off views of the routed block. The slow and fast parasitics are the flow's extraction
+# with every capacitance scaled by 1.12 and 0.88 in the unit line, the RC corners that
+# sign-off times. Each mode's SDC takes the clock arrival measured at each corner, and each
+# timing model is written in a session of its own, from the functional SDC.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift capture
+VIEW_SETUP = RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
 views: $(STAMPS)/gds.done
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS)/work
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
-		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
-		$(LAYOUT_CMD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$$corner.log || exit 1; \
+	test "$$(grep -m1 '^\*C_UNIT' $(RESULTS)/6_final.spef)" = '*C_UNIT 1 PF'
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN)_typ.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/$(DESIGN)_fast.spef
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			MODE_SDC=constraints/$$mode.sdc VIEW_CORNER=$$corner ARRIVAL_FILE=$(VIEWS)/work/arrival_$${mode}_$$corner.txt \
+			$(VIEW_SETUP) $(LAYOUT_CMD) flow/clock_arrival.tcl > $(VIEWS)/work/arrival_$${mode}_$$corner.log 2>&1 || \
+			{ tail $(VIEWS)/work/arrival_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+		MODE=$$mode MODE_SDC=constraints/$$mode.sdc ARRIVAL_DIR=$(VIEWS)/work SDC_OUT=$(VIEWS)/$(DESIGN)_$$mode.sdc \
+			tclsh flow/mode_sdc.tcl || exit 1; \
 	done
-	for mode in func shift capture; do \
-		MODE=$$mode MODE_SDC=$(abspath constraints/$$mode.sdc) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
-		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
-		$(LAYOUT_CMD) flow/mode_sdc.tcl 2>&1 | tee $(VIEWS)/sdc_$$mode.log || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(VIEW_SETUP) $(LAYOUT_CMD) flow/views.tcl > $(VIEWS)/work/views_$$corner.log 2>&1 || \
+		{ tail $(VIEWS)/work/views_$$corner.log; exit 1; }; \
 	done
+
+# Timing models against the routed netlist and its parasitics, at every corner. It reads what
+# make views built and builds nothing itself. MODEL_DIR names another folder of models.
+MODEL_CHECK ?= $(BUILD)/model_check
+MODEL_DIR ?= $(VIEWS)
+model-check:
+	@mkdir -p $(MODEL_CHECK)
+	rm -f $(MODEL_CHECK)/*_netlist.txt $(MODEL_CHECK)/*_model.txt
+	for corner in $(VIEW_CORNERS); do \
+		for view in netlist model; do \
+			CHECK_CORNER=$$corner CHECK_VIEW=$$view CHECK_DIR=$(MODEL_CHECK) CHECK_OUT=$(MODEL_CHECK)/$${corner}_$$view.txt \
+			MODEL_DIR=$(abspath $(MODEL_DIR)) $(VIEW_SETUP) $(LAYOUT_CMD) scripts/model_timing.tcl \
+			> $(MODEL_CHECK)/$${corner}_$$view.log 2>&1 || \
+			{ tail $(MODEL_CHECK)/$${corner}_$$view.log; echo "Model check: FAIL, the $$view session at $$corner stopped"; exit 1; }; \
+		done; \
+	done
+	tclsh scripts/model_check.tcl $(MODEL_CHECK) 2>&1 | tee $(MODEL_CHECK)/report.txt
 
 # Layout picture, routed if there is a routed layout
 picture:
@@ -253,6 +282,7 @@ signoff:
 	-$(MAKE) xprop-netlist
 	-$(MAKE) occ
 	-$(MAKE) floorplan-check
+	-$(MAKE) model-check
 	@echo "sign-off finished: see $(BUILD)/signoff.log and the own checks above"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
