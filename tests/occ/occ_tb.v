@@ -43,6 +43,7 @@ module occ_tb;
     reg     level_known [0:1];
     real    last_rise [0:1];
     real    last_fall [0:1];
+    real    first_capture_rise [0:1];
     real    last_capture_rise [0:1];
     real    scan_en_fall;
     integer window_pulses [0:1];
@@ -200,6 +201,9 @@ module occ_tb;
                     seen_pulses[domain][bucket[domain]] = seen_pulses[domain][bucket[domain]] + 1;
                 end else if (bucket[domain] != IGNORE) begin
                     window_pulses[domain] = window_pulses[domain] + 1;
+                    if (window_pulses[domain] == 1) begin
+                        first_capture_rise[domain] = now;
+                    end
                     last_capture_rise[domain] = now;
                 end
             end else begin
@@ -302,6 +306,15 @@ module occ_tb;
                 last_capture_rise[domain] > scan_en_fall + 5.0 * 2.0 * half_period[domain] + 0.5) begin
                 $error("domain %0d case %0d: last capture pulse at %0.3f ns, later than five periods after scan_en fell at %0.3f ns",
                        domain, case_index, last_capture_rise[domain], scan_en_fall);
+                fail_count;
+            end
+
+            // The fall reaches the state only through the two synchronizer flops, so the first
+            // pulse can rise no sooner than the fourth functional edge, three periods after the fall.
+            if (window_pulses[domain] > 0 &&
+                first_capture_rise[domain] < scan_en_fall + 3.0 * 2.0 * half_period[domain] - TOLERANCE) begin
+                $error("domain %0d case %0d: first capture pulse at %0.3f ns, sooner than three periods after scan_en fell at %0.3f ns",
+                       domain, case_index, first_capture_rise[domain], scan_en_fall);
                 fail_count;
             end
         end
