@@ -117,3 +117,76 @@ reason = "capture domain select, loaded only in shift and static through capture
 
 [decks]
 extra_rules = false
+
+# Committed views
+# make views writes them from the routed layout, and the copies in views/ must match them.
+[[rebuilt]]
+committed = "views/tokay_rpo.lef"
+built = "build/views/tokay_rpo.lef"
+
+[[rebuilt]]
+committed = "views/tokay_rpo_*.lib"
+built = "build/views/tokay_rpo_*.lib"
+
+[[rebuilt]]
+committed = "views/tokay_rpo_*.sdc"
+built = "build/views/tokay_rpo_*.sdc"
+
+# A timing model arc 50 ps off, which the model check must find
+[[fault]]
+name = "late_setup_arc"
+build = "tclsh tests/faults/late_setup_arc.tcl build/views/tokay_rpo_slow.lib"
+command = "make model-check"
+says = "slow: link_tx_ready setup clk_link differs by"
+needs = ["build/views/tokay_rpo.v", "build/views/tokay_rpo_slow.spef", "build/views/tokay_rpo_typ.spef", "build/views/tokay_rpo_fast.spef", "build/views/tokay_rpo_slow.lib", "build/views/tokay_rpo_typ.lib", "build/views/tokay_rpo_fast.lib"]
+
+# Faults
+[[fault]]
+patch = "tests/faults/occ_third_pulse.patch"
+command = "make occ"
+says = "OCC FAIL"
+
+[[fault]]
+patch = "tests/faults/occ_raw_scan_en_mux.patch"
+command = "make occ"
+says = "OCC FAIL"
+
+[[fault]]
+patch = "tests/faults/occ_raw_scan_en_state.patch"
+command = "make occ"
+says = "OCC FAIL"
+
+[[fault]]
+patch = "tests/faults/xprop_request_unknown.patch"
+command = "make xprop"
+says = "XPROP FAIL"
+
+# Layout, rebuilt from the stage that the patch touches
+[[fault]]
+patch = "tests/faults/scan_skipped_flop.patch"
+build = "make gds NUM_CORES=4"
+command = "make scan-shift NUM_CORES=4"
+says = "SCAN mismatch chain 2"
+needs = ["build/flow/results/ihp-sg13g2/tokay_rpo/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/tokay_rpo/base/6_final.v"]
+
+[[fault]]
+patch = "tests/faults/descriptor_memory_turned.patch"
+build = "make ci-flow NUM_CORES=4"
+command = "make floorplan-check NUM_CORES=4"
+says = "FAIL descriptor_memory"
+needs = ["build/flow/results/ihp-sg13g2/tokay_rpo/base/1_synth.odb", "build/flow/results/ihp-sg13g2/tokay_rpo/base/3_3_place_gp.odb", "build/flow/ci/tokay_rpo_placed.def"]
+
+# The signed-off SPEF belongs to the signed-off layout, so a rebuilt layout is measured
+# with the parasitics that the flow extracts from it.
+[[fault]]
+patch = "tests/faults/fifo_read_clock_from_port.patch"
+build = "make gds NUM_CORES=4"
+command = "make clock-insertion NUM_CORES=4 CLOCK_SPEF=build/flow/results/ihp-sg13g2/tokay_rpo/base/6_final.spef"
+says = "CLOCK INSERTION FAIL"
+needs = ["build/flow/results/ihp-sg13g2/tokay_rpo/base/3_place.odb", "build/flow/results/ihp-sg13g2/tokay_rpo/base/6_final.def", "build/flow/results/ihp-sg13g2/tokay_rpo/base/6_final.spef"]
+
+# Crossings need no routing, so the placed and stitched design stands in for the final DEF
+[[fault]]
+patch = "tests/faults/fifo_binary_pointer.patch"
+build = "make ci-flow NUM_CORES=4 && cp build/flow/ci/tokay_rpo_placed.def build/flow/results/ihp-sg13g2/tokay_rpo/base/6_final.def"
+fails = "crossings"
