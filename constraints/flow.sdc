@@ -44,3 +44,8 @@ set_output_delay {*}$ring_clock -max 16.0 [get_ports scan_out[7]]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[7]]
 
 source constraints/crossings.sdc
+
+# SRAM hold margin
+# The SRAMs need 0.4 ns of hold at the fast corner, and routing takes back about 0.07 ns of
+# what the repair saw before it. Their inputs are repaired with 0.1 ns more than the flops'.
+set_clock_uncertainty -hold 0.15 [get_pins {*u_mem/A_CLK *u_mem/B_CLK}]

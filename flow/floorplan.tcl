@@ -46,6 +46,12 @@ set column {
 }
 set channel 50.0
 
+# A lane east of the column, so that the bank read buses have vertical tracks beside the
+# macros as well as in the spine
+set east_lane 40.0
+set bank_width [expr {[[[ord::get_db] findMaster $bank_master] getWidth] / $dbu}]
+set column_x0 [expr {$core_x1 - $east_lane - $bank_width}]
+
 set column_height 0.0
 foreach pair $column {
   set master [set [lindex $pair 0]_master]
@@ -67,14 +73,16 @@ foreach pair $column {
   set upper [find_macro $master "(^|\[./\])${upper_name}(\[./\]|$)"]
   set width [expr {[[$lower getMaster] getWidth] / $dbu}]
   set height [expr {[[$lower getMaster] getHeight] / $dbu}]
-  set x [expr {$core_x1 - $width}]
+  set x [expr {$core_x1 - $east_lane - $width}]
+  if {$kind eq "fifo"} {
+    set x $column_x0
+  }
   set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
   place_fixed $lower $x $y MX
   place_fixed $upper $x [expr {$y + $height + $channel}] R0
   lappend channels [list $kind $x [expr {$y + $height}] $core_x1 [expr {$y + $height + $channel}]]
   set y [expr {$y + 2 * $height + $channel + $gap}]
 }
-set column_x0 [expr {$core_x1 - [[[ord::get_db] findMaster $bank_master] getWidth] / $dbu}]
 
 # Descriptor SRAM on the south edge of the scheduler, pins facing north
 set desc [find_macro $desc_master {(^|[./])u_desc([./]|$)}]
@@ -99,6 +107,16 @@ foreach inst [$block getInsts] {
   create_blockage -region [list [expr {max($core_x0, $x0 - $halo)}] [expr {max($core_y0, $y0 - $bottom)}] \
     [expr {min($core_x1, $x1 + $halo)}] [expr {min($core_y1, $y1 + $top)}]] -inst [$inst getName]
 }
+
+# The east lane takes no cells beside the banks. Beside the FIFO pair it opens into the
+# pocket that the narrower FIFO macros leave, where the link logic is placed.
+set fifo_height [expr {[[[ord::get_db] findMaster $fifo_master] getHeight] / $dbu}]
+lassign [lindex $channels 2] kind fifo_x0 fifo_channel_y0 fifo_x1 fifo_channel_y1
+set pocket_y0 [expr {$fifo_channel_y0 - $fifo_height}]
+set pocket_y1 [expr {$fifo_channel_y1 + $fifo_height}]
+set lane_x0 [expr {$core_x1 - $east_lane}]
+create_blockage -region [list $lane_x0 $core_y0 $core_x1 $pocket_y0]
+create_blockage -region [list $lane_x0 $pocket_y1 $core_x1 $core_y1]
 
 # Soft keep-outs in the bank channel mouths, where the three read buses leave for the spine
 set mouth 30.0

@@ -14,6 +14,7 @@ if {[info exists ::env(FLOW_CONFIG)]} {
 set utilization_target 56.0
 set utilization_tolerance 1.0
 set channel_width 50.0
+set east_lane 40.0
 set top_signal_layer Metal5
 set supply_layer TopMetal1
 set chain_count 8
@@ -138,8 +139,10 @@ report macro_inside_core [expr {![llength $bad]}] \
     [expr {[llength $bad] ? "outside the core or not fixed: [join $bad {, }]" : "all fixed inside the core"}]
 
 # Bank column
-# Banks and FIFO macros stand flush with the east edge, in pairs whose pins face a shared channel:
-# the lower one mirrored (pins north), the upper one upright (pins south).
+# The banks stand in one column with a routing lane between them and the east edge, and the
+# narrower FIFO macros are flush with the banks' west edge, so that their pocket faces the
+# link pins. The pairs face a shared channel: the lower one mirrored (pins north), the upper
+# one upright (pins south).
 set column {}
 foreach inst $macros {
     if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]] || [string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]]} {
@@ -148,9 +151,27 @@ foreach inst $macros {
 }
 set column [lmap entry [lsort -integer -index 0 $column] {lindex $entry 1}]
 set bad {}
+set bank_x0 {}
+set bank_x1 {}
 foreach inst $column {
-    if {[[$inst getBBox] xMax] != [$core xMax]} {
-        lappend bad "[$inst getName] ends [format %.2f [microns [expr {[$core xMax] - [[$inst getBBox] xMax]}]]] um short"
+    if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+        lappend bank_x0 [[$inst getBBox] xMin]
+        lappend bank_x1 [[$inst getBBox] xMax]
+    }
+}
+set bank_x0 [lsort -unique -integer $bank_x0]
+set bank_x1 [lsort -unique -integer $bank_x1]
+if {[llength $bank_x0] != 1 || [llength $bank_x1] != 1} {
+    lappend bad "banks not in one column"
+} else {
+    set lane [microns [expr {[$core xMax] - $bank_x1}]]
+    if {abs($lane - $east_lane) > 0.5} {
+        lappend bad [format "east lane %.2f um, %.1f um expected" $lane $east_lane]
+    }
+    foreach inst $column {
+        if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]] && [[$inst getBBox] xMin] != $bank_x0} {
+            lappend bad "[$inst getName] not flush with the banks' west edge"
+        }
     }
 }
 set order [lmap inst $column {expr {[string match *2P* [[$inst getMaster] getName]] ? "fifo" : "bank"}}]
@@ -164,7 +185,7 @@ foreach {lower upper} $column {
     }
 }
 report bank_column [expr {[llength $column] == 8 && ![llength $bad]}] \
-    [expr {[llength $bad] ? [join $bad {; }] : "[llength $column] macros flush east in four facing pairs"}]
+    [expr {[llength $bad] ? [join $bad {; }] : "[llength $column] macros in four facing pairs, $east_lane um lane east of the banks, FIFO pair flush west"}]
 
 set bad {}
 foreach inst $macros {
