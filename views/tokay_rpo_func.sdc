@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.482 clk_link 1.423 clk_ring 0.369 clk_scan 1.414}
-        array set late_arrival {clk_core 1.639 clk_link 1.573 clk_ring 0.408 clk_scan 1.563}
+        array set early_arrival {clk_core 1.567 clk_link 1.386 clk_ring 0.361 clk_scan 1.406}
+        array set late_arrival {clk_core 1.732 clk_link 1.532 clk_ring 0.400 clk_scan 1.554}
     }
     typ {
-        array set early_arrival {clk_core 0.913 clk_link 0.908 clk_ring 0.233 clk_scan 0.879}
-        array set late_arrival {clk_core 1.009 clk_link 1.004 clk_ring 0.258 clk_scan 0.972}
+        array set early_arrival {clk_core 0.978 clk_link 0.873 clk_ring 0.228 clk_scan 0.874}
+        array set late_arrival {clk_core 1.081 clk_link 0.965 clk_ring 0.252 clk_scan 0.966}
     }
     fast {
-        array set early_arrival {clk_core 0.599 clk_link 0.613 clk_ring 0.156 clk_scan 0.589}
-        array set late_arrival {clk_core 0.662 clk_link 0.677 clk_ring 0.173 clk_scan 0.651}
+        array set early_arrival {clk_core 0.642 clk_link 0.589 clk_ring 0.154 clk_scan 0.580}
+        array set late_arrival {clk_core 0.710 clk_link 0.651 clk_ring 0.171 clk_scan 0.641}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.431 clk_link 1.419 clk_ring 0.369 clk_scan 1.343}
-        array set late_arrival {clk_core 1.581 clk_link 1.569 clk_ring 0.408 clk_scan 1.484}
+        array set early_arrival {clk_core 1.490 clk_link 1.393 clk_ring 0.361 clk_scan 1.409}
+        array set late_arrival {clk_core 1.647 clk_link 1.540 clk_ring 0.400 clk_scan 1.558}
     }
     typ {
-        array set early_arrival {clk_core 0.892 clk_link 0.894 clk_ring 0.233 clk_scan 0.827}
-        array set late_arrival {clk_core 0.986 clk_link 0.989 clk_ring 0.258 clk_scan 0.915}
+        array set early_arrival {clk_core 0.927 clk_link 0.874 clk_ring 0.228 clk_scan 0.876}
+        array set late_arrival {clk_core 1.025 clk_link 0.966 clk_ring 0.252 clk_scan 0.969}
     }
     fast {
-        array set early_arrival {clk_core 0.597 clk_link 0.601 clk_ring 0.156 clk_scan 0.541}
-        array set late_arrival {clk_core 0.659 clk_link 0.665 clk_ring 0.173 clk_scan 0.598}
+        array set early_arrival {clk_core 0.621 clk_link 0.587 clk_ring 0.154 clk_scan 0.575}
+        array set late_arrival {clk_core 0.686 clk_link 0.648 clk_ring 0.171 clk_scan 0.635}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
