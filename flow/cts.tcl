@@ -142,6 +142,46 @@ if {$feed ne ""} {
   puts "Clocks: no earlier net of the same sense for the FIFO read clock"
 }
 
+# Core SRAM clocks no earlier than the skew allows
+# The tree builder puts the SRAMs on a tree of their own, and those next to the FIFO pocket
+# came 0.6 ns ahead of the latest core flops. Each SRAM that leads them by more than 0.45 ns
+# gets a buffer of its own in front of its clock pin.
+estimate_parasitics -placement
+set core_latest 0.0
+foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+  if {[string match sg13g2_sdfrbp* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]
+      && [lsearch -exact [get_property $pin clocks] [get_clocks clk_core]] >= 0} {
+    set core_latest [expr {max($core_latest, [get_property $pin arrival_max_rise])}]
+  }
+}
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst findITerm A_CLK] eq "NULL"
+      || [string match *2P* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm A_CLK]
+  set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+  if {$core_latest - $arrival <= 0.45} {
+    continue
+  }
+  set feed [$clock_pin getNet]
+  set net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "[$inst getName]_clock_buffer"]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set box [$clock_pin getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] + ([$inst getOrient] eq "MX" ? 3000 : -6000)}]
+  $buffer setPlacementStatus PLACED
+  incr delayed
+  puts [format "Clocks: %s clocked at %.3f ns against %.3f ns, buffered" [$inst getName] $arrival $core_latest]
+}
+global_connect
+puts "Clocks: $delayed core SRAM clocks buffered"
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
