@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.490 clk_link 1.393 clk_ring 0.361 clk_scan 1.409}
-        array set late_arrival {clk_core 1.647 clk_link 1.540 clk_ring 0.400 clk_scan 1.558}
+        array set early_arrival {clk_core 1.488 clk_link 1.401 clk_ring 0.361 clk_scan 1.406}
+        array set late_arrival {clk_core 1.645 clk_link 1.549 clk_ring 0.399 clk_scan 1.554}
     }
     typ {
-        array set early_arrival {clk_core 0.927 clk_link 0.874 clk_ring 0.228 clk_scan 0.876}
-        array set late_arrival {clk_core 1.025 clk_link 0.966 clk_ring 0.252 clk_scan 0.969}
+        array set early_arrival {clk_core 0.926 clk_link 0.879 clk_ring 0.228 clk_scan 0.875}
+        array set late_arrival {clk_core 1.023 clk_link 0.972 clk_ring 0.252 clk_scan 0.967}
     }
     fast {
-        array set early_arrival {clk_core 0.621 clk_link 0.587 clk_ring 0.154 clk_scan 0.575}
-        array set late_arrival {clk_core 0.686 clk_link 0.648 clk_ring 0.171 clk_scan 0.635}
+        array set early_arrival {clk_core 0.620 clk_link 0.590 clk_ring 0.154 clk_scan 0.574}
+        array set late_arrival {clk_core 0.685 clk_link 0.652 clk_ring 0.170 clk_scan 0.634}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
