@@ -2,8 +2,9 @@
 Tokay-RPO integration notes
 ===========================
 
-Tokay-RPO is delivered as one flat hard block, ``tokay_rpo``, of 1,840 x 1,840 um (planned,
-fixed at RTL freeze) in IHP SG13G2. It sits between the drive's firmware processor
+Tokay-RPO is delivered as one flat hard block, ``tokay_rpo``, of 1,855.20 x 1,859.76 um
+(die, 3.450 mm2) with a core of 1,805.28 x 1,806.84 um inside a 25 um margin, in IHP SG13G2.
+The outline was fixed at RTL freeze from 56% starting utilization. It sits between the drive's firmware processor
 (command port and register ring), the servo controller, the disk formatter and the SAS
 port layer. Ports and their behaviour are given in the Tokay-RPO interface specification.
 These notes cover what the chip has to provide and check.
@@ -26,16 +27,35 @@ The block's own controllers gate ``clk_core`` and ``clk_link``, so the chip feed
 ungated and free-running. Both must keep running in shift, because the controllers' own
 flops run on them, and in capture, where they give the at-speed pulses. All crossings
 between the three functional clocks are handled inside the block, so the chip declares them
-asynchronous and needs no crossing logic of its own at these ports. The insertion delay from
-each clock pin to the block's sinks is at most 2.7 ns, with the measured value in the
-Liberty model, and the chip's clock tree must balance the block's clock pins against it.
+asynchronous and needs no crossing logic of its own at these ports.
 
+The insertion delay below runs from each clock pin through the controller to every flop and
+SRAM clock pin, at the slow corner with the sign-off parasitics and the 5% late derate, from
+release 1.0 (make clock-insertion). The latency that the chip's tree must balance is the
+mean arrival at the block's registers, which the timing models and the mode SDC files carry
+as numbers for each corner.
+
+==========  ==================  =========  ==========  ==========================
+Clock       Insertion (ns)      Skew (ns)  Limit (ns)  Mean arrival (ns), slow,
+                                                       typ, fast
+==========  ==================  =========  ==========  ==========================
+clk_core    1.342 to 1.890      0.548      2.7 / 0.6   1.667, 1.081, 0.746
+clk_link    1.256 to 1.664      0.408      2.7 / 0.6   1.534, 1.020, 0.728
+clk_ring    by sign-off only    \-         2.7 / 0.6   0.391, 0.252, 0.176
+clk_scan    by sign-off only    \-         2.7 / 0.6   1.506, 0.979, 0.676 (shift)
+==========  ==================  =========  ==========  ==========================
+
+The own script reports only the two controller clocks, over flops and SRAM clock pins
+together. ``clk_ring`` and ``clk_scan`` are held to their limits by sign-off's clocks check,
+which passes. The mean arrivals are sign-off's, in the functional mode except for
+``clk_scan``.
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the routed database into ``build/views/``. Each timing
-model is written in a session that loads only its own corner.
+``make views`` writes the views into ``build/views/`` from the routed database. The LEF, the
+three timing models and the three mode SDC files are also kept in ``views/``, and every whole
+sign-off run checks that they equal a fresh build.
 
 ==================  ====================================================  ==========================
 View                File                                                  Note
@@ -44,33 +64,64 @@ layout              ``tokay_rpo.gds``                                     merged
                                                                           SRAM layouts
 abstract            ``tokay_rpo.lef``                                     pins, obstructions,
                                                                           TopMetal1 supply pins
-timing model        ``tokay_rpo_slow.lib``, ``tokay_rpo_typ.lib``,        one per corner
-                    ``tokay_rpo_fast.lib``
+timing model        ``tokay_rpo_slow.lib``, ``tokay_rpo_typ.lib``,        functional mode, one per
+                    ``tokay_rpo_fast.lib``                                corner
 netlist             ``tokay_rpo.v``                                       scan-inserted, as routed
-parasitics          ``tokay_rpo.spef``                                    extracted from the routed
-                                                                          block
-constraints         ``tokay_rpo_func.sdc``, ``tokay_rpo_shift.sdc``,      one per mode
+parasitics          ``tokay_rpo_slow.spef``, ``tokay_rpo_typ.spef``,      one per RC corner
+                    ``tokay_rpo_fast.spef``
+constraints         ``tokay_rpo_func.sdc``, ``tokay_rpo_shift.sdc``,      one per mode, stand-alone
                     ``tokay_rpo_capture.sdc``
 ==================  ====================================================  ==========================
 
-The macros' fast-corner views are characterized at -55 C and are used with the cells'
--40 C library, which is conservative for hold.
+The typical parasitics are the router's extraction, and the slow and fast ones scale every
+capacitance by 1.12 and 0.88, as sign-off does. The macros' fast-corner views are
+characterized at -55 C and are used with the cells' -40 C library, which is conservative
+for hold.
+
+Each timing model is of the functional mode at one corner and is written in a session that
+loads only that corner. It contains no port drivers, so the chip applies its own. The models
+include the block's 5% OCV derates in their setup and hold arcs but not in their delay arcs,
+so the chip's derates are applied to the block as to any cell. Paths that the SDC bounds with
+``-through`` or ``-to`` exceptions are not in the model, which may make it tighter there.
+
+Each mode's SDC stands alone and keeps the written reason of every exception. Its port
+budgets count from the clock arrival at the register nearest each clock's mean, measured on
+the routed layout at every corner, and the variable ``tokay_rpo_corner`` (slow, typ or fast,
+default slow) selects the corner before the file is read. It times inputs like the sign-off
+constraints and outputs up to 150 ps harder, because the clock reconvergence credit cannot be
+written as a number.
+
+``make model-check`` compares each model with the routed netlist and its parasitics at every
+corner, under the functional SDC, for every input's setup and hold and every output's
+clock-to-output delay. The tolerance is 25 ps. It covers the table interpolation (a few ps)
+and the clock driver, which sees the model's clock pin as one lumped capacitance but the
+netlist's pin behind its wire. In release 1.0 the clk_core ports agree within 14 ps and the
+largest difference is 19.4 ps (``ring_in_data[0]`` hold at the slow corner). Every clk_link and clk_ring arc reads a little late in the
+model, so the chip should keep 25 ps of margin on those ports. The SDC bounds ``scan_en``,
+``scan_in``, ``scan_out`` and the three resets in the functional mode with latency-free
+``set_max_delay`` constraints. A model times these ports only against their clocks, so such a
+bound applied to the model also counts the block's insertion delay, and reads up to 1.5 ns
+off.
 
 
 Pins and budgets
 ================
 
-=====  =====================================================================  =====
-Edge   Ports                                                                  Pins
-=====  =====================================================================  =====
-West   ``cmd_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``                    86
-South  ``servo_*``, ``disp_*``, ``fmt_*``, ``scan_*``, ``test_mode``,         190
-       ``clk_core``, ``clk_scan``, ``rst_core_n``
-East   ``link_*``, ``clk_link``, ``rst_link_n``                               88
-=====  =====================================================================  =====
+=====  ========================================================  =====  =========  =====================
+Edge   Ports                                                     Pins   Layer      Span (um)
+=====  ========================================================  =====  =========  =====================
+West   ``cmd_*``                                                 66     Metal3     y 478.4 to 525.8
+West   ``ring_*``, ``clk_ring``, ``rst_ring_n``                  20     Metal3     y 1,201.2 to 1,209.2
+South  ``disp_*``, ``servo_*``                                   100    Metal2     x 890.9 to 939.8
+South  ``clk_core``, ``clk_scan``, ``rst_core_n``, ``scan_*``,   90     Metal2     x 951.4 to 1,005.6
+       ``test_mode``, ``fmt_*``
+East   ``link_*``, ``clk_link``, ``rst_link_n``                  88     Metal3     y 1,134.4 to 1,207.9
+Top    VDD, VSS                                                  2      TopMetal1  vertical straps
+=====  ========================================================  =====  =========  =====================
 
-Pins are on Metal1 to Metal5. The chip's logic may use up to the budget below outside the
-block, counted from the clock edge at the block's clock pin. An input must arrive within its
+Signal pins are on Metal2 and Metal3, and nothing of the block is above TopMetal1. The
+chip's logic may use up to the budget below outside the block, counted from the clock's mean
+arrival at the block's registers (the numbers in the mode SDC files). An input must arrive within its
 budget, and an output is ready a period minus its budget after the edge. The block was
 closed with ``sg13g2_buf_2`` driving every data input, ``sg13g2_buf_8`` every clock input,
 and 15 fF on every output.
@@ -96,11 +147,12 @@ them from its own TopMetal2 grid, which may run anywhere over the block, since T
 belongs to the chip and the block uses nothing above TopMetal1. The SRAM array supply
 (VDDARRAY!) is joined to VDD inside the block, so there is no separate array supply pin.
 
-The static IR-drop limit is 3% per rail. The block is flat, so it was signed off with the
-whole 3% measured from its TopMetal1 pins. Drops in a hierarchy add, so a chip whose own grid
-drops voltage before those pins must share the 3% out between the levels. For example, a
-chip grid that loses 1% at the block's pins leaves 2% for the block, which must then be
-checked again against that share.
+The static IR-drop limit is 3% per rail. Drops in a hierarchy add, so the 3% is shared
+between the block and the chip's grid. At release 1.0 the block itself drops 0.067%
+(0.81 mV) at 38.0 mW on its simulated workload, measured from its TopMetal1 pins. We
+reserve 0.5% for the block, which covers that figure several times over and leaves 2.5% for
+the chip's grid up to the block's pins. A chip that needs more can take it, as long as the
+block's measured drop plus the chip's stays within 3%.
 
 
 Test
@@ -119,9 +171,22 @@ scan_in[7:0]         chains 0 to 5 core, 6 link, 7 ring
 scan_out[7:0]        the same chains
 ===================  =================================================================
 
-There are eight chains of at most about 800 flops each. Chains 0 to 6 shift on ``clk_scan``
-through the controllers, and chain 7 shifts on ``clk_ring``, which the tester must pulse in
-step with ``clk_scan``.
+There are eight chains, balanced so that a pattern shifts for as long as the longest.
+
+=====  ========  =====  ======================  ==================
+Chain  Domain    Flops  Shift clock             scan_in, scan_out
+=====  ========  =====  ======================  ==================
+0-5    clk_core  903    clk_scan, through the   bits 0 to 5
+                        core controller
+6      clk_link  409    clk_scan, through the   bit 6
+                        link controller
+7      clk_ring  111    clk_ring from the       bit 7
+                        tester
+=====  ========  =====  ======================  ==================
+
+At 25 MHz one load takes 903 x 40 ns = 36.12 us, and a pattern about 36.24 us with its
+capture window, since each unload overlaps the next load. ``clk_ring`` must be pulsed in step
+with ``clk_scan`` while chain 7 shifts.
 
 Each at-speed pattern pulses one domain. The domain is chosen by the last two bits shifted
 into ``scan_in[0]`` before ``scan_en`` falls, which load a two-bit field beside chain 0. With
@@ -129,7 +194,13 @@ the last bit 1 and the one before it 0 the core pulses, with the last bit 0 and 
 before it 1 the link pulses, and with equal bits neither does (used for ring patterns). After
 ``scan_en`` falls, the tester must hold ``scan_en`` and ``clk_scan`` low for at least 120 ns
 (12 functional periods, 105 ns for the core and 80 ns for the link), during which the
-selected controller gives two functional pulses, launch and capture.
+selected controller gives two functional pulses, launch and capture. The sequence is: shift
+with ``test_mode`` at 1, ``scan_en`` at 1 and ``clk_scan`` running, with the domain bits last
+on ``scan_in[0]``; stop ``clk_scan`` low; lower ``scan_en``; wait the capture window; raise
+``scan_en``; and shift out while the next pattern shifts in. The controller sees the fall of
+``scan_en`` within three functional edges, starts in one more, gives its two pulses and closes
+its gate, seven functional periods at the most, so the window leaves five periods for the
+``scan_en`` wire and the tester's edge placement.
 
 
 Resets
@@ -163,10 +234,12 @@ Integrator's checklist
 - Connect VDD and VSS from TopMetal2 to the block's TopMetal1 straps, and keep the chip's
   own drop at the block's pins within the share of the 3% limit that the block is checked
   against.
-- Balance the chip's clock trees against the block's insertion delay from the Liberty model.
+- Balance the chip's clock trees against the block's mean clock arrival in the timing
+  models and the mode SDC files.
 - Meet the port budgets above in the func and capture modes, and the ring and scan budgets
   in every mode that times them.
 - Wire the scan chains, ``scan_en`` and ``test_mode`` to the test controller, and give the
   tester the 120 ns capture window and the capture-select bits.
 - Hold each reset for its minimum length, and connect the formatter's flush handshake.
-- Read the timing model with the SDC of the mode being checked (func, shift or capture).
+- Read the timing model with the functional SDC, select the corner with ``tokay_rpo_corner``,
+  and keep 25 ps of margin on the clk_link and clk_ring ports.

@@ -318,7 +318,9 @@ Each controller passes its functional clock whenever ``test_mode`` is 0, whateve
 state. With ``test_mode`` at 1 it passes ``clk_scan`` while ``scan_en`` is 1. When
 ``scan_en`` falls, the controller synchronizes the fall into its functional clock with two
 flops and, if the pattern selects its domain, opens a latch-based clock gate for two
-functional pulses (launch and capture) and closes it. The output mux switches only while
+functional pulses (launch and capture) and closes it. With ``scan_en`` falling between two
+functional edges, the pulses are the fourth and fifth rising edges after the fall, and the
+other domain gets none. The output mux switches only while
 both of its inputs are low, and it returns to ``clk_scan`` only when ``scan_en`` is 1 and
 the controller's own state shows the gate closed. Following the raw ``scan_en`` instead
 would cut the second pulse into a runt if the tester raised it early. The controllers' own
@@ -414,7 +416,7 @@ the grid reaches them with horizontal Metal5 straps. All their signal pins are o
 edge (the south edge in R0), and they block Metal1 to Metal4, so only horizontal Metal5
 signals can cross them.
 
-**Bank column.** The staging macros form a column flush with the east edge of the core. The
+**Bank column.** The staging macros form a column 40 um inside the east edge of the core. The
 banks come in pairs, the lower one in MX and the upper one in R0, so that both face a common
 50 um channel that holds the pair's capture flops and 2:1 read mux. From south to north the
 column holds banks 0 and 1, banks 2 and 3, the two FIFO macros facing their own channel with
@@ -432,8 +434,18 @@ column                                          1,621.98
 ============================  ================  =========
 
 That leaves about 168 um of the core height for halos between the groups and at the ends.
-The FIFO macros are 81.65 um narrower than the banks, and the gap beside them on the west
-side is added to the spine.
+The FIFO macros are 81.65 um narrower than the banks. They stand flush with the banks' west
+edge, so the pocket that they leave lies against the east pins and holds the link logic
+(``link_tx`` and the read side of the FIFO), a few tens of microns from its ports. With the
+pocket on the spine side, that logic spread along the whole FIFO channel, and the path from
+``link_tx_ready`` through the queue count crossed about 700 um (run floorplan-closure).
+
+The 40 um lane between the banks and the east edge takes no cells beside the banks. The macros
+block Metal2 and Metal4, so the pair read buses can only run north to the FIFO in the spine
+or along the east side. With the column flush east they had only the 25 um core margin there,
+and the global route ran up to eight tracks over its derated capacity along banks 2 to 4. A
+lane of 40 um gives about 165 more vertical tracks on Metal2 and Metal4, which covers the
+three 64-bit read buses that take that side.
 
 **Spine.** A vertical spine about 120 um wide runs just west of the column. It carries the
 formatter's write data up to every pair and the three pair read buses to the 3:1 mux in

@@ -80,3 +80,15 @@ from the global router's congestion report.
 
 Not checked in these variants: DRC, LVS, antennas, drop and the bench on the netlist. The
 whole sign-off run of the kept layout is release-1.0.
+
+Core SRAM clocks
+----------------
+
+The first whole sign-off run of variant e passed, but the project's clock-insertion script
+failed on clk_core: flops and SRAMs together spread 0.608 ns (SRAMs from 1.311 ns, banks 2 and
+3, to flops at 1.920 ns, the core-side pointer synchronizers in the FIFO pocket), against the
+0.6 ns limit. The tree builder gives the SRAMs a tree of their own, which arrived early. The
+clock-tree hook now gives each core SRAM that leads the latest core flop by more than 0.45 ns
+(at the flow's estimate) a buffer of its own in front of its clock pin. Banks 0 to 3 got one.
+With the flow's own extraction the spread is then 0.500 ns (1.295 to 1.796 ns). The figures of
+the released layout are in release-1.0.
