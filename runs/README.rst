@@ -4,7 +4,8 @@ Runs
 Each run below decided something about the layout flow. Timing is the flow's own
 (flow constraints, slow corner for setup, both corners for hold), not sign-off.
 A dash means that the run did not reach the stage where the figure is taken. The rows
-lanes-sizing, signoff-first, signoff-full1 and signoff-final are synthesis and sign-off runs. Their timing is
+lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure and release-1.0
+are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 ======================  =============  ========  ========  =========  =====================  ===  ======================
@@ -27,6 +28,8 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `signoff-final`_        sign-off       +0.004    0         +0.027     \-                     0    32,429 cells, 56.5 %
 `post-route-eco`_       GDS            +0.149    0         +0.134     10 over, 0 short       0    1,846,949 design, 57 %
 `metal5-rail-straps`_   GDS            +0.059    0         +0.135     2,620 over, 382 short  0    1,847,047 design, 57 %
+`floorplan-closure`_    sign-off       +0.269    0         +0.110     75 over, 0 short       0    variant e           
+`release-1.0`_          sign-off       +0.516    0         +0.108     \-                     0    32,429 cells, 56.7 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -46,3 +49,5 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _signoff-final: signoff-final.rst
 .. _post-route-eco: post-route-eco.rst
 .. _metal5-rail-straps: metal5-rail-straps.rst
+.. _floorplan-closure: floorplan-closure.rst
+.. _release-1.0: release-1.0.rst

@@ -2,18 +2,18 @@ name,figure,value
 tokay_rpo,bench_decision_cycles,21
 tokay_rpo,bench_lanes,3
 tokay_rpo,bench_stream_mwords_per_s,28.752
-tokay_rpo,cell_area_um2,700750
+tokay_rpo,cell_area_um2,707025
 tokay_rpo,core_area_um2,3.26185e+06
 tokay_rpo,decision_excess_cycles,0.333333
 tokay_rpo,die_area_um2,3.45023e+06
-tokay_rpo,excepted_endpoints,13338
+tokay_rpo,excepted_endpoints,13276
 tokay_rpo,exceptions,31
-tokay_rpo,hold_slack_ns,0.027361
+tokay_rpo,hold_slack_ns,0.107598
 tokay_rpo,max_delays_ns,6
 tokay_rpo,multicycles,7
 tokay_rpo,period_ns,8.695
-tokay_rpo,power_mw,38.4748
-tokay_rpo,setup_slack_ns,0.003787
+tokay_rpo,power_mw,37.9791
+tokay_rpo,setup_slack_ns,0.515735
 tokay_rpo,synth_cells,32429
-tokay_rpo,timed_endpoints,39633
-tokay_rpo,wire_length_um,2.82802e+06
+tokay_rpo,timed_endpoints,39509
+tokay_rpo,wire_length_um,2.73435e+06
