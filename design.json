@@ -50,7 +50,7 @@
       "+test=decision +seed=2",
       "+test=ordering +seed=3",
       "+test=curve +seed=4",
-      "+test=sectors +seed=5",
+      "+test=sectors,test_mode +seed=5",
       "+test=link_reset +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
