@@ -5,8 +5,8 @@ Tokay-RPO design review
 Each fault below was shown by working a concrete case step by step through the plan before
 design work began, and the plan was fixed for every one of them. DR-13 to DR-16 were shown
 the same way in the refined plan, and their fixes are part of the Tokay-RPO interface
-specification. Bench runs are the plusargs entries of design.json (test=NAME), and every
-run named here passed in the sign-off run signoff-full1.
+specification. Bench runs are the plusargs entries of design.json (test=NAME), and a run
+can name several tests.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +199,13 @@ run named here passed in the sign-off run signoff-full1.
      - A's last word is taken by the port layer two core cycles before a link reset. The
        consumed descriptor has not yet crossed to the core side, so A is counted as
        discarded and logged with cause 4 although the host has it.
-     - None in the logic, because the crossing needs that time. The specification states
-       that either outcome may occur in that window, and firmware treats a cause-4 entry
-       for a fully received command as void.
-     - bench run link_reset, which accepts either outcome only inside that window
+     - None in the logic, because the crossing needs that time. The specification gives
+       the outcome exactly: A counts as delivered only if a ``clk_core`` edge comes between
+       its last word and the fall of ``rst_link_n``, and is otherwise discarded and logged
+       with cause 4. Firmware treats a cause-4 entry for a fully received command as void.
+     - bench run link_reset, which lets the reset fall at 16 offsets spread over 1.6 core
+       periods after a command's last word and checks each outcome, and every other link
+       reset of the bench by the same rule
    * - DR-21
      - low
      - Chain 7 holds the ring flops, which shift on ``clk_ring``, yet ``scan_in[7]`` and

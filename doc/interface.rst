@@ -123,7 +123,10 @@ hold:
 - ``fmt_flush_req`` is 0, no seek-table commit is pending, and the core is not in reset.
 
 ``disp_req`` is sampled only there. A decision that has started always ends with
-``disp_valid`` at 1, and ``disp_valid`` then stays 1 until the handshake.
+``disp_valid`` at 1, and ``disp_valid`` then stays 1 until the handshake. ``disp_data`` is the
+dispatch register itself. It changes only at the last edge of a decision, after which
+``disp_valid`` is 1 unless the core reset begins at that edge, and at every other edge it
+holds the last winner, also while ``disp_valid`` is 0.
 
 ========  ====================================================================================
 Edge      Seen from outside
@@ -138,10 +141,14 @@ I + 9     descriptor SRAM read, the winner's slot is free again
 I + 10    ``disp_data`` holds the winner, ``disp_valid`` is 1 after this edge
 ========  ====================================================================================
 
-The decision latency is 10 + I edges, 18 at four lanes. The testbench counts it from the
-start edge (with ``disp_req`` held high, the dispatch handshake edge) to the edge after
-which ``disp_valid`` is 1, with 32 commands queued, and prints the largest count as
-``FIGURE decision_cycles N``. The limit is 10 + 32/LANES rounded up.
+The decision latency is exactly 10 + I edges, 18 at four lanes. The testbench counts it from
+the start edge (with ``disp_req`` held high, the dispatch handshake edge) to the edge after
+which ``disp_valid`` is 1, and prints the largest count of the run with 32 commands queued as
+``FIGURE decision_cycles N``. The limit is 10 + 32/LANES rounded up. A start condition that
+changes through a clock crossing (a queue entry released by a delivery on the link, a COMMIT
+from the ring) is seen at the ports only to within a few edges. The result must then come
+10 + I edges after one of the edges that met the start conditions, and no later than 10 + I
+edges after the first edge that met them for certain.
 
 The winner is the valid slot with the least predicted access time, ties going to the lowest
 slot, computed as in the Tokay-RPO specification, section Fields and arithmetic. The
@@ -190,17 +197,32 @@ sector of 300 words goes out as frames of 128, 128 and 44 words, the last one ab
 A frame is 128 words of one command. A short sector's last frame carries the remainder (1
 to 128 words).
 
+The frame builder reads the closed sectors in bank order, one word per core cycle while the
+FIFO has room, and a frame is staged once all its words and its descriptor are in the FIFO.
+The FIFO holds 256 words and the descriptor queue four frames. A frame of W words is staged at
+most W + 8 core cycles after both its sector has closed and the previous frame was staged,
+given room for its words and a free descriptor entry. A descriptor entry is free again at most
+five core cycles after the last word of its frame was taken on the link.
+
 
 Link port
 =========
 
-The link side raises ``link_conn_req`` only for a frame whose words are all in the FIFO. The
-request rises with ``link_conn_tag`` and ``link_conn_words``, stays high with both stable
-until the edge that samples ``link_conn_ack`` at 1, and falls at that edge. The frame's words
-then go out with ``link_tx_valid`` and ``link_tx_ready``, with ``link_tx_last`` on the last
-one and ``link_tx_abort`` with it on an aborted frame. The next request is raised only after
-the last word of the frame has been taken. The link side never runs out of words inside a
-frame.
+The link side raises ``link_conn_req`` only for a staged frame. The request rises with
+``link_conn_tag`` and ``link_conn_words``, stays high with both stable until the edge that
+samples ``link_conn_ack`` at 1, and falls at that edge. The frame's words then go out with
+``link_tx_valid`` and ``link_tx_ready``, with ``link_tx_last`` on the last one and
+``link_tx_abort`` with it on an aborted frame. The link side never runs out of words inside a
+frame. ``link_conn_tag`` and ``link_conn_words`` change only at the edge where
+``link_conn_req`` rises and hold their values while it is 0, until the link reset clears them.
+
+The next request rises at the first ``clk_link`` edge after the last word of the previous
+frame was taken, if its frame was staged by then. Otherwise it rises at the latest at the
+third ``clk_link`` edge after the frame is staged (two synchronizer flops and the request
+flop). For example, with six one-frame commands staged behind a held grant, the first four
+frames have descriptors and the fifth waits for an entry. Once the grant is given at once,
+each request rises one link cycle after the previous frame's last word, because the first
+frame frees an entry long before the fourth one ends.
 
 
 Register ring
@@ -344,10 +366,15 @@ two error sources at one edge          The scheduler (causes 1 and 4) goes first
                                        holds its event until the log accepts it and holds off
                                        its own port meanwhile, so no event is lost before the
                                        log is full.
-link reset against a command just      A command whose last word was taken within a few core
-delivered                              cycles before the reset reached the core side may be
-                                       reported either delivered or discarded (cause 4). The
-                                       order is free, and the testbench accepts either.
+link reset against a command just      A command whose last word was taken at a ``clk_link``
+delivered                              edge counts as delivered if a rising edge of
+                                       ``clk_core`` comes after that word and before
+                                       ``rst_link_n`` falls. Otherwise its consumed
+                                       descriptor has not reached the core side, and it is
+                                       discarded and logged with cause 4 like a command with
+                                       words in the FIFO. In silicon, edges within the
+                                       synchronizer flops' setup and hold window of either
+                                       event can resolve either way.
 =====================================  ========================================================
 
 
@@ -393,6 +420,16 @@ their remaining sectors from the banks and from the formatter, and goes on with 
 command from its first word. A discarded command stays in the queue, marked discarded, until
 its remaining sectors have arrived and been dropped. The scheduler and the window are not
 affected.
+
+The discarded commands are always the oldest ones in the queue, up to the one whose frame is
+being written or was staged last. A frame is being written from the moment the frame builder
+turns to its bank, even while the FIFO has no room for its first word. A command is never
+discarded if the sector of its next frame had not closed when ``rst_link_n`` fell, or if
+that frame lies more than 256 words or more than four frames behind the word on the link.
+Such a command waits in the banks and is sent in full after the reset. For example, if the
+port layer holds off the grant after A and B (one sector each) have closed their sectors,
+the FIFO fills with A's first 256 words and A's third frame is being written, so A is
+discarded and B goes out whole.
 
 **Ring reset alone.** The ring pipeline and both sides of the ring handshake reset.
 ``ring_out_data`` and ``ring_out_frame`` are 0, frames in the pipeline are lost, the core's
