@@ -30,6 +30,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `metal5-rail-straps`_   GDS            +0.059    0         +0.135     2,620 over, 382 short  0    1,847,047 design, 57 %
 `floorplan-closure`_    sign-off       +0.269    0         +0.110     75 over, 0 short       0    variant e           
 `release-1.0`_          sign-off       +0.516    0         +0.108     \-                     0    32,429 cells, 56.7 %
+`bench-closure`_        bench          \-        \-        \-         \-                     \-   \-
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -51,3 +52,4 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _metal5-rail-straps: metal5-rail-straps.rst
 .. _floorplan-closure: floorplan-closure.rst
 .. _release-1.0: release-1.0.rst
+.. _bench-closure: bench-closure.rst
