@@ -13,6 +13,8 @@ if {[info exists ::env(FLOW_CONFIG)]} {
 # Targets of the specification
 set utilization_target 56.0
 set utilization_tolerance 1.0
+# An ECO adds cells to the frozen outline, so its layout may stand this far above the band
+set utilization_allowance [expr {[info exists ::env(UTILIZATION_ALLOWANCE)] ? $::env(UTILIZATION_ALLOWANCE) : 0.0}]
 set channel_width 50.0
 set east_lane 40.0
 set top_signal_layer Metal5
@@ -114,9 +116,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / $core_area}]
 report utilization_setting [expr {[setting CORE_UTILIZATION_TARGET] eq $utilization_target || [setting CORE_UTILIZATION_TARGET] == $utilization_target}] \
     "CORE_UTILIZATION_TARGET is [setting CORE_UTILIZATION_TARGET], target $utilization_target"
-report utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% of a %.0f x %.0f um core, target %.0f%% within %.1f points" \
-        $utilization [microns [$core dx]] [microns [$core dy]] $utilization_target $utilization_tolerance]
+report utilization [expr {$utilization >= $utilization_target - $utilization_tolerance
+        && $utilization <= $utilization_target + $utilization_tolerance + $utilization_allowance}] \
+    [format "%.1f%% of a %.0f x %.0f um core, target %.0f%% within %.1f points, %.1f more for an ECO" \
+        $utilization [microns [$core dx]] [microns [$core dy]] $utilization_target $utilization_tolerance \
+        $utilization_allowance]
 
 # Macro orientation and place
 set bad {}
@@ -303,15 +307,25 @@ foreach net [$block getNets] {
                 }
             }
         }
-    } elseif {[$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-                lappend bad "signal [$net getName] on [$layer getName]"
-            }
-        }
     }
 }
+
+# Signal wires, read from the DEF's NETS section, because Tcl gets no shapes of a wire
+set handle [open $def_file]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS } $line]
+        continue
+    }
+    if {[string match "END NETS*" $line]} {
+        break
+    }
+    if {[regexp {(?:ROUTED|NEW)\s+(\w+)} $line -> layer_name] && [layer_number $layer_name] > $top_level} {
+        lappend bad "signal wire on $layer_name"
+    }
+}
+close $handle
 report routing_layers [expr {![llength $bad]}] \
     [expr {[llength $bad] ? "[llength $bad] wrong: [join [lrange [lsort -unique $bad] 0 9] {, }]" : "signals up to $top_signal_layer, supply pins on $supply_layer"}]
 
@@ -332,19 +346,26 @@ proc is_scan_flop {inst} {
     return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
+proc is_inverter {inst} {
+    return [regexp {^sg13g2_inv_} [[$inst getMaster] getName]]
+}
+
+# Repair may put an inverter pair on a scan path, so inverters are followed too, and a link
+# reached through an odd number of them is reported as inverted.
 proc next_links {net} {
     set found {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     set seen {}
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets item]
+        lassign $item net inverted
         if {[dict exists $seen [$net getName]]} {
             continue
         }
         dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list port [$bterm getName] $inverted]
             }
         }
         foreach iterm [$net getITerms] {
@@ -353,11 +374,12 @@ proc next_links {net} {
             }
             set inst [$iterm getInst]
             if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
-                lappend found [list flop $inst]
-            } elseif {[is_buffer $inst]} {
+                lappend found [list flop $inst $inverted]
+            } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+                set next [expr {[is_inverter $inst] ? !$inverted : $inverted}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
+                        lappend nets [list [$output getNet] $next]
                     }
                 }
             }
@@ -426,7 +448,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
             set end "[llength $links] successors after [expr {[llength $flops] ? [[lindex $flops end] getName] : "the port"}]"
             break
         }
-        lassign [lindex $links 0] kind target
+        lassign [lindex $links 0] kind target inverted
+        if {$inverted} {
+            set end "an odd number of inverters before [expr {$kind eq "port" ? $target : [$target getName]}]"
+            break
+        }
         if {$kind eq "port"} {
             set end $target
             break
