@@ -12,7 +12,7 @@ mkdir -p "$out"
     if [ -n "${NETLIST:-}" ]; then
         echo "$NETLIST"
     else
-        ls "$root"/rtl/*.v
+        ls "${RTL_DIR:-$root/rtl}"/*.v
     fi
     echo "$root/tests/xprop/xprop_tb.v"
     for macro in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
