@@ -51,8 +51,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan globalplace place cts globalroute route eco gds views ci-flow ci equivalence picture clean FORCE
-.PHONY: bench early floorplan-check xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
+.PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
+.PHONY: eco eco-source eco-synth eco-bench
+.PHONY: bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
 SIGNOFF := signoff
@@ -138,8 +139,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Post-route ECO: sizing and buffering, then an incremental route
-eco: $(STAMPS)/eco.done
+# Post-route repair: sizing and buffering, then an incremental route
+repair: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.key
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $< $@
@@ -153,6 +154,94 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.key
 	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
 		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(LOGS)/6_port_check.log
+	cp $< $@
+
+# Functional ECO 1 on the routed release 1.0 database
+# The frozen RTL and bench are copied and patched, the copy is synthesized with the same
+# script, and the changed registers' cones are copied into the routed database beside
+# spare-cell groups. The post-route repair and the finish then run on the ECO's own
+# flow variant.
+ECO := eco1
+ECO_PATCH := eco/readback.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(ECO)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO) \
+	SDC_FILE=$(abspath $(SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	-o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_LAYOUT_INPUTS = flow/config.mk eco/readback_eco.tcl flow/fastroute.tcl flow/route.tcl
+# Spare groups: a grid of columns by rows over the core, groups over macros left out
+SPARE_COLUMNS := 8
+SPARE_ROWS := 6
+# The new cells are spread thinner than the kept ones, with room for their pins
+ECO_DENSITY := 0.35
+ECO_PAD := 4
+# The read path is repaired on placement estimates and again after routing. Sign-off reads
+# its long wires about 0.6 ns slower than the flow's extraction, so the margins are wide.
+ECO_PLACED_MARGIN := 1.0
+ECO_SETUP_MARGIN := 0.8
+# Old gates feed the new cones only where they gain few loads
+ECO_REUSE_LOADS := 0
+
+$(STAMPS)/eco-source.key: FORCE
+	$(call stage_key,$(RTL) $(wildcard tb/*) $(ECO_PATCH),eco-source)
+$(STAMPS)/eco-synth.key: $(STAMPS)/eco-source.done FORCE
+	$(call stage_key,$< $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk,$(RTL) $(SDC) $(SYNTH_CMD))
+$(STAMPS)/eco-cones.key: $(STAMPS)/eco-synth.done $(STAMPS)/gds.done FORCE
+	$(call stage_key,$(filter-out FORCE,$^) eco/cone_diff.py,eco-cones $(ECO_REUSE_LOADS))
+$(STAMPS)/eco-layout.key: $(STAMPS)/eco-cones.done FORCE
+	$(call stage_key,$< $(ECO_LAYOUT_INPUTS),eco-layout $(SPARE_COLUMNS) $(SPARE_ROWS) $(ECO_DENSITY) $(ECO_PAD) $(ECO_PLACED_MARGIN))
+$(STAMPS)/eco-repair.key: $(STAMPS)/eco-layout.done FORCE
+	$(call stage_key,$< $(ECO_INPUTS),eco-repair $(ECO_SETUP_MARGIN))
+$(STAMPS)/eco-gds.key: $(STAMPS)/eco-repair.done FORCE
+	$(call stage_key,$< $(GDS_INPUTS),eco-gds)
+
+eco-source: $(STAMPS)/eco-source.done
+$(STAMPS)/eco-source.done: $(STAMPS)/eco-source.key
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	cp $< $@
+
+eco-synth: $(STAMPS)/eco-synth.done
+$(STAMPS)/eco-synth.done: $(STAMPS)/eco-synth.key
+	rm -rf $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/synth
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) $(ECO_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/stages \
+		$(abspath $(SDC)) $(ECO_RTL) 2>&1 | tee $(ECO_DIR)/synth/synth.log
+	cp $< $@
+
+$(STAMPS)/eco-cones.done: $(STAMPS)/eco-cones.key
+	python3 eco/cone_diff.py --old $(SYNTH_DIR)/$(DESIGN).v --new $(ECO_DIR)/synth/$(DESIGN).v \
+		--layout $(RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
+		--reuse-loads $(ECO_REUSE_LOADS) --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
+	cp $< $@
+
+$(STAMPS)/eco-layout.done: $(STAMPS)/eco-layout.key
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	BASE_RESULTS=$(RESULTS) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_RECORD=$(ECO_DIR)/changes.txt \
+	ECO_EXCEPT=$(ECO_DIR)/tokay_rpo_eco1.except.toml \
+	SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) ECO_DENSITY=$(ECO_DENSITY) ECO_PAD=$(ECO_PAD) ECO_PLACED_MARGIN=$(ECO_PLACED_MARGIN) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/readback_eco.tcl RUN_LOG_NAME_STEM=5_3_readback
+	cp $< $@
+
+# The new read path is repaired to the headroom that release 1.0 met, with margin
+$(STAMPS)/eco-repair.done: $(STAMPS)/eco-repair.key
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	cp $< $@
+
+eco: $(STAMPS)/eco-gds.done
+$(STAMPS)/eco-gds.done: $(STAMPS)/eco-gds.key
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish do-gds
+	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(ECO_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(ECO_LOGS)/6_port_check.log
 	cp $< $@
 
 # Restart one stage: make redo-place
@@ -170,21 +259,23 @@ $(CI_DIR)/checks.done: $(STAMPS)/globalplace.done flow/checks.tcl
 	@grep -q "^Checks: passed" $(CI_DIR)/checks.log
 	touch $@
 
-# Hand-off views of the routed block. The slow and fast parasitics are the flow's extraction
+# Hand-off views of the routed block, by default the ECO layout's. The slow and fast parasitics are the flow's extraction
 # with every capacitance scaled by 1.12 and 0.88 in the unit line, the RC corners that
 # sign-off times. Each mode's SDC takes the clock arrival measured at each corner, and each
 # timing model is written in a session of its own, from the functional SDC.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
-VIEW_SETUP = RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
-views: $(STAMPS)/gds.done
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_DONE ?= $(STAMPS)/eco-gds.done
+VIEW_SETUP = RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
+views: $(VIEWS_DONE)
 	@mkdir -p $(VIEWS)/work
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	test "$$(grep -m1 '^\*C_UNIT' $(RESULTS)/6_final.spef)" = '*C_UNIT 1 PF'
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/$(DESIGN)_slow.spef
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN)_typ.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/$(DESIGN)_fast.spef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	test "$$(grep -m1 '^\*C_UNIT' $(VIEWS_RESULTS)/6_final.spef)" = '*C_UNIT 1 PF'
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(VIEWS_RESULTS)/6_final.spef > $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN)_typ.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(VIEWS_RESULTS)/6_final.spef > $(VIEWS)/$(DESIGN)_fast.spef
 	for mode in $(VIEW_MODES); do \
 		for corner in $(VIEW_CORNERS); do \
 			MODE_SDC=constraints/$$mode.sdc VIEW_CORNER=$$corner ARRIVAL_FILE=$(VIEWS)/work/arrival_$${mode}_$$corner.txt \
@@ -216,10 +307,38 @@ model-check:
 	done
 	tclsh scripts/model_check.tcl $(MODEL_CHECK) 2>&1 | tee $(MODEL_CHECK)/report.txt
 
+# Layout that the own checks read: release 1.0 (base) or its ECO (eco1)
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
+CHECK_RESULTS := $(RESULTS)
+CHECK_DONE := $(STAMPS)/gds.done
+CHECK_OUT := $(BUILD)
+CHECK_RTL := $(CURDIR)/rtl
+CHECK_CONFIG := $(SIGNOFF_CONFIG)
+CHECK_NAME := tokay_rpo
+FLOORPLAN_DEF ?= $(CI_DIR)/$(DESIGN)_placed.def
+FLOORPLAN_DONE ?= ci-flow
+UTILIZATION_ALLOWANCE := 0.0
+else ifeq ($(LAYOUT),$(ECO))
+CHECK_RESULTS := $(ECO_RESULTS)
+CHECK_DONE := $(STAMPS)/eco-gds.done
+CHECK_OUT := $(BUILD)/$(ECO)
+CHECK_RTL := $(ECO_SRC)/rtl
+CHECK_CONFIG := signoff/tokay_rpo_$(ECO).toml
+CHECK_NAME := tokay_rpo_$(ECO)
+FLOORPLAN_DEF ?= $(ECO_RESULTS)/6_final.def
+FLOORPLAN_DONE := $(STAMPS)/eco-gds.done
+# The ECO adds its cells to the frozen outline: about 0.5 points
+UTILIZATION_ALLOWANCE := 1.0
+else
+$(error LAYOUT is base or $(ECO))
+endif
+
 # Layout picture, routed if there is a routed layout
 picture:
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) CI_DIR=$(CI_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" PICTURE=$(BUILD)/tokay_rpo.png \
+	@mkdir -p $(CHECK_OUT)
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(CHECK_RESULTS) CI_DIR=$(CI_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" PICTURE=$(CHECK_OUT)/tokay_rpo.png \
 		$(PICTURE_EXE) -no_init -no_splash -exit flow/picture.tcl
 
 # Sign-off of the sources: lock, design description, bench (and mutants, coverage where listed)
@@ -227,69 +346,88 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench 2>&1 | tee $(BUILD)/bench.log
 	@tail -1 $(BUILD)/bench.log | grep -qE "SIGNOFF (PARTIAL|PASS|OPEN)"
 
+# The patched design's description and bench
+eco-bench: $(STAMPS)/eco-source.done
+	$(SIGNOFF) run signoff/tokay_rpo_$(ECO).toml -j $(SIGNOFF_JOBS) --only design,bench --out $(SIGNOFF_OUT)/eco_bench 2>&1 | tee $(BUILD)/eco_bench.log
+	@tail -1 $(BUILD)/eco_bench.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
+
 # Constraints and taps on the placed design, every mode and corner
 early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_DIR)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/early 2>&1 | tee $(BUILD)/early.log
 	@tail -1 $(BUILD)/early.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
 
-# Floorplan and scan targets of the placed design and the flow's settings
-FLOORPLAN_DEF ?= $(CI_DIR)/$(DESIGN)_placed.def
-floorplan-check: ci-flow
-	DEF_FILE=$(FLOORPLAN_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/floorplan_check.log
+# Floorplan and scan targets of the placed design and the flow's settings; CI reads the
+# placed and stitched design, sign-off the final one
+floorplan-check: $(FLOORPLAN_DONE)
+	@mkdir -p $(CHECK_OUT)
+	DEF_FILE=$(FLOORPLAN_DEF) UTILIZATION_ALLOWANCE=$(UTILIZATION_ALLOWANCE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/floorplan_check.log
+floorplan-check-final: $(CHECK_DONE)
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_RESULTS)/6_final.def FLOORPLAN_DONE=$(CHECK_DONE)
 
 # Four-state start-up check of the RTL
-xprop:
-	XPROP_DIR=$(BUILD)/xprop $(XPROP_CMD)
+xprop: $(if $(filter $(ECO),$(LAYOUT)),$(STAMPS)/eco-source.done)
+	XPROP_DIR=$(CHECK_OUT)/xprop RTL_DIR=$(CHECK_RTL) $(XPROP_CMD)
 
 # The same on the final netlist
-xprop-netlist: $(STAMPS)/gds.done
-	XPROP_DIR=$(BUILD)/xprop_netlist NETLIST=$(RESULTS)/6_final.v $(XPROP_CMD)
+xprop-netlist: $(CHECK_DONE)
+	XPROP_DIR=$(CHECK_OUT)/xprop_netlist NETLIST=$(CHECK_RESULTS)/6_final.v $(XPROP_CMD)
 
 # Clock controller simulation with pulse widths
-occ:
-	OCC_OUT=$(BUILD)/occ $(OCC_CMD)
+occ: $(if $(filter $(ECO),$(LAYOUT)),$(STAMPS)/eco-source.done)
+	OCC_OUT=$(CHECK_OUT)/occ RTL_DIR=$(CHECK_RTL) $(OCC_CMD)
 
 # Scan flush through every chain of the final netlist
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
-scan-shift: $(STAMPS)/gds.done
-	SCAN_DIR=$(BUILD)/scan NETLIST=$(SCAN_NETLIST) CHAINS=$(RESULTS)/scan_chains.txt $(SCAN_SHIFT_CMD)
+SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+scan-shift: $(CHECK_DONE)
+	SCAN_DIR=$(CHECK_OUT)/scan NETLIST=$(SCAN_NETLIST) CHAINS=$(CHECK_RESULTS)/scan_chains.txt $(SCAN_SHIFT_CMD)
 
 # Clock insertion and skew per sink group on the routed layout at the slow corner
-clock-insertion: $(STAMPS)/gds.done
+clock-insertion: $(CHECK_DONE)
+	@mkdir -p $(CHECK_OUT)
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
-	DEF_FILE=$(RESULTS)/6_final.def SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(CLOCK_SPEF) \
-	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(BUILD)/clock_insertion.txt \
-		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(BUILD)/clock_insertion.log
-CLOCK_SPEF ?= $(SIGNOFF_OUT)/tokay_rpo/parasitics/slow_1p08V_125C.spef
+	DEF_FILE=$(CHECK_RESULTS)/6_final.def SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(CLOCK_SPEF) \
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(CHECK_OUT)/clock_insertion.txt \
+		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(CHECK_OUT)/clock_insertion.log
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/$(CHECK_NAME)/parasitics/slow_1p08V_125C.spef
 
 # Static drop of the routed grid at the typical corner, fed at the ends of the supply pins
-ir-drop: $(STAMPS)/gds.done
-	CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+ir-drop: $(CHECK_DONE)
+	@mkdir -p $(CHECK_OUT)
+	CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(CHECK_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
-		$(LAYOUT_CMD) flow/ir_drop.tcl 2>&1 | tee $(LOGS)/6_ir_drop.log
+		$(LAYOUT_CMD) flow/ir_drop.tcl 2>&1 | tee $(CHECK_OUT)/ir_drop.log
 
-# Whole sign-off from a clean checkout: every stage to GDS, the command, and the own scripts
+# Whole sign-off from a clean checkout: both layouts to GDS, the command on each, and the
+# own scripts on each. Every check runs even after one fails; the target then fails and
+# names each failed check. Only SIGNOFF PASS counts as a pass of the command.
+SIGNOFF_CHECKS := signoff-run clock-insertion ir-drop scan-shift xprop xprop-netlist occ floorplan-check-final
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds views picture
-	-$(MAKE) signoff-run
-	-$(MAKE) clock-insertion
-	-$(MAKE) ir-drop
-	-$(MAKE) scan-shift
-	-$(MAKE) xprop
-	-$(MAKE) xprop-netlist
-	-$(MAKE) occ
-	-$(MAKE) floorplan-check
-	-$(MAKE) model-check
-	@echo "sign-off finished: see $(BUILD)/signoff.log and the own checks above"
+	$(MAKE) gds eco views
+	$(MAKE) picture LAYOUT=base
+	$(MAKE) picture LAYOUT=$(ECO)
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+		for layout in base $(ECO); do \
+			$(MAKE) $$check LAYOUT=$$layout || failed="$$failed $$check($$layout)"; \
+		done; \
+	done; \
+	$(MAKE) model-check || failed="$$failed model-check($(ECO))"; \
+	if [ -n "$$failed" ]; then \
+		echo "sign-off FAILED:$$failed"; \
+		exit 1; \
+	fi; \
+	echo "sign-off PASSED: SIGNOFF PASS on base and $(ECO), and every own check on both"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tokay_rpo 2>&1 | tee $(BUILD)/signoff.log
+	@mkdir -p $(CHECK_OUT)
+	$(SIGNOFF) run $(CHECK_CONFIG) -j 12 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(CHECK_NAME) 2>&1 | tee $(CHECK_OUT)/signoff.log
+	@tail -1 $(CHECK_OUT)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
 
 clean:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
+	rm -rf $(FLOW_WORK) $(VIEWS) $(ECO_DIR) $(BUILD)/$(ECO) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
 
 FORCE:
