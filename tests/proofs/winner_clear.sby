@@ -1,0 +1,15 @@
+[options]
+mode prove
+depth 2
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top sched_ctrl_miter -G WINNER_VALID=1 sched_ctrl.v sched_ctrl_mutant.v sched_ctrl_miter.sv
+prep -top sched_ctrl_miter
+
+[files]
+sched_ctrl.v
+sched_ctrl_mutant.v
+sched_ctrl_miter.sv
