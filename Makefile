@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
-.PHONY: eco eco-source eco-synth eco-bench
+.PHONY: eco eco-source eco-synth eco-bench mutant-proofs
 .PHONY: bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
@@ -176,11 +176,13 @@ ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_LAYOUT_INPUTS = flow/config.mk eco/readback_eco.tcl flow/fastroute.tcl flow/route.tcl
 # Spare groups: a grid of columns by rows over the core, groups over macros left out
-SPARE_COLUMNS := 8
-SPARE_ROWS := 6
-# The new cells are spread thinner than the kept ones, with room for their pins
-ECO_DENSITY := 0.35
-ECO_PAD := 4
+SPARE_COLUMNS := 7
+SPARE_ROWS := 5
+# The new cells are spread thinner than the kept ones, with room for their pins, and their
+# wires are buffered every 150 um
+ECO_DENSITY := 0.45
+ECO_PAD := 2
+ECO_MAX_WIRE := 150
 # The read path is repaired on placement estimates and again after routing. Sign-off reads
 # its long wires about 0.6 ns slower than the flow's extraction, so the margins are wide.
 ECO_PLACED_MARGIN := 1.0
@@ -190,12 +192,13 @@ ECO_REUSE_LOADS := 0
 
 $(STAMPS)/eco-source.key: FORCE
 	$(call stage_key,$(RTL) $(wildcard tb/*) $(ECO_PATCH),eco-source)
+# Only the patched RTL counts for synthesis, so a change of the bench alone redoes nothing
 $(STAMPS)/eco-synth.key: $(STAMPS)/eco-source.done FORCE
-	$(call stage_key,$< $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk,$(RTL) $(SDC) $(SYNTH_CMD))
+	$(call stage_key,$(ECO_RTL) $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk,$(RTL) $(SDC) $(SYNTH_CMD))
 $(STAMPS)/eco-cones.key: $(STAMPS)/eco-synth.done $(STAMPS)/gds.done FORCE
 	$(call stage_key,$(filter-out FORCE,$^) eco/cone_diff.py,eco-cones $(ECO_REUSE_LOADS))
 $(STAMPS)/eco-layout.key: $(STAMPS)/eco-cones.done FORCE
-	$(call stage_key,$< $(ECO_LAYOUT_INPUTS),eco-layout $(SPARE_COLUMNS) $(SPARE_ROWS) $(ECO_DENSITY) $(ECO_PAD) $(ECO_PLACED_MARGIN))
+	$(call stage_key,$< $(ECO_LAYOUT_INPUTS),eco-layout $(SPARE_COLUMNS) $(SPARE_ROWS) $(ECO_DENSITY) $(ECO_PAD) $(ECO_PLACED_MARGIN) $(ECO_MAX_WIRE))
 $(STAMPS)/eco-repair.key: $(STAMPS)/eco-layout.done FORCE
 	$(call stage_key,$< $(ECO_INPUTS),eco-repair $(ECO_SETUP_MARGIN))
 $(STAMPS)/eco-gds.key: $(STAMPS)/eco-repair.done FORCE
@@ -225,7 +228,7 @@ $(STAMPS)/eco-layout.done: $(STAMPS)/eco-layout.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	BASE_RESULTS=$(RESULTS) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_RECORD=$(ECO_DIR)/changes.txt \
 	ECO_EXCEPT=$(ECO_DIR)/tokay_rpo_eco1.except.toml \
-	SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) ECO_DENSITY=$(ECO_DENSITY) ECO_PAD=$(ECO_PAD) ECO_PLACED_MARGIN=$(ECO_PLACED_MARGIN) \
+	SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) ECO_DENSITY=$(ECO_DENSITY) ECO_PAD=$(ECO_PAD) ECO_PLACED_MARGIN=$(ECO_PLACED_MARGIN) ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/readback_eco.tcl RUN_LOG_NAME_STEM=5_3_readback
 	cp $< $@
 
@@ -399,6 +402,10 @@ ir-drop: $(CHECK_DONE)
 		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
 		$(LAYOUT_CMD) flow/ir_drop.tcl 2>&1 | tee $(CHECK_OUT)/ir_drop.log
 
+# Equivalence proofs of the mutants that no test can catch (tests/proofs)
+mutant-proofs:
+	PROOF_BUILD=$(BUILD)/proofs tests/proofs/run.sh 2>&1 | tee $(BUILD)/mutant_proofs.log
+
 # Whole sign-off from a clean checkout: both layouts to GDS, the command on each, and the
 # own scripts on each. Every check runs even after one fails; the target then fails and
 # names each failed check. Only SIGNOFF PASS counts as a pass of the command.
@@ -415,6 +422,7 @@ signoff:
 		done; \
 	done; \
 	$(MAKE) model-check || failed="$$failed model-check($(ECO))"; \
+	$(MAKE) mutant-proofs || failed="$$failed mutant-proofs"; \
 	if [ -n "$$failed" ]; then \
 		echo "sign-off FAILED:$$failed"; \
 		exit 1; \

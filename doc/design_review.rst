@@ -219,3 +219,107 @@ can name several tests.
        for a connection for a frame that has no data.
      - The descriptor queue is emptied together with the data FIFO by either reset.
      - bench run reset_sweep, with link and core resets over every cycle of a frame handover
+
+Active-set read-back (ECO 1)
+============================
+
+The read-back change of release 1.1 (specification, section Active-set read-back) was reviewed
+the same way, with only the requirements and the change's specification, and its cases were
+worked step by step. The fixes are in the interface specification, sections Registers and
+Where requests meet. Bench runs are those of the ECO's design file, eco/design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-23
+     - high
+     - The COMMIT write is carried out just before a ring reset, a decision holds the copy
+       off for 19 edges at four lanes, and a read is sent in the first cycle after a ring
+       reset one ring edge long. It is sampled 18 or 19 edges after the write and sees the
+       pending copy, so the claim that a pending copy is never seen over the ring fails.
+     - The ring reset lasts at least 200 ns (section Resets of the interface
+       specification), so the next read is sampled at least 315 ns, 36 core edges, after
+       a write carried out before the reset, against at most 27 for the copy. The bound and
+       its derivation are now stated. A shorter ring reset is outside the specification.
+     - derivation in section Registers; bench run ring_reset covers accesses after a ring
+       reset of the minimum length, but no read of the active set is sent there
+   * - DR-24
+     - high
+     - A core reset falls inside a 50-read dump of the active set. Reads before it return
+       the curve and reads after it return 0, and 0 is a valid curve value, so firmware
+       logs a torn dump as good. A read during the reset is acknowledged although the logic
+       behind it is in reset.
+     - None in the logic: the ring node is frozen release 1.0 logic and acknowledges an
+       access that meets a core reset without effect (section Where requests meet), so that
+       the ring never stalls on the core. Firmware drives the core reset itself and must
+       discard a dump during which it reset the core. Stated as a limit in the integration
+       notes.
+     - bench run curve,readback, core-reset sweep over every edge around a read
+   * - DR-25
+     - high
+     - The outcomes for a read while the copy is pending and at the copy edge cannot be
+       produced from the ports, so they are promises that no port test can check.
+     - The rows now say that these cases cannot be produced over the ring, give the outcome
+       as it follows from the RTL, and the bench measures the margin instead. There is no
+       RTL assertion, because the bench also runs on the netlists, where the internal
+       names differ.
+     - bench run curve,readback: COMMIT sweep of 54 points, closest read 45 edges after the
+       copy
+   * - DR-26
+     - medium
+     - A read is sampled two edges before a core reset and its acknowledge reaches the ring
+       during the reset. If the reset cleared the holding register, the ring would get 0,
+       which the rows did not say.
+     - Only the ring reset clears the holding register and the core side of the handshake,
+       so such a read returns the active set. Now stated in the row for a read against a
+       core reset.
+     - bench run curve,readback, core-reset sweep from 15 edges before the read's sampling
+       edge
+   * - DR-27
+     - medium
+     - With a simulated core period of 8.696 ns, 16 of 8,696 phases give a gap of 45 edges
+       between a write and the next read, so a check written to "at least 46" fails on a
+       legal run. Coincident edges and netlist insertion delay were not covered.
+     - The bound is now at least 45 in simulation and 44 in silicon, a coincident edge
+       does not count as after, and the exact edge rules hold for RTL simulation at the
+       block's pins, with one edge of tolerance on a netlist.
+     - bench run curve,readback, whose sweep computes each edge from the ports and was
+       checked against the internal edges in a scratch copy (86 of 86 equal)
+   * - DR-28
+     - medium
+     - The change gave no cost, no ECO targets and no timing of the lane lookups, which the
+       same active flops feed.
+     - The specification now gives the ECO's cost and bounds, and the ECO's sign-off
+       configuration holds them as goals with the headroom aims. The lane lookups keep
+       their release 1.0 cells and nets, which the ECO holds.
+     - sign-off of signoff/tokay_rpo_eco1.toml (goals, frozen, slack)
+   * - DR-29
+     - medium
+     - The bench clears the seek sets with a core reset of one edge, below the 100 ns
+       minimum, and promises that outcome.
+     - Kept, and stated as a property of the seek table only: its sets are cleared at every
+       edge of the core reset, so a reset of any length clears them. The minimum still
+       applies to the core as a whole. The one-edge case is the only one that shows the
+       reset copying a shadow field into the active set (mutant 98 of the ECO's draw).
+     - bench run curve,readback, one-edge reset and full-curve reset at the minimum length
+   * - DR-30
+     - low
+     - A write decode that ignored bit 7 would write the shadow set through the active
+       addresses and pass a bench that checks only the active set.
+     - Already covered: the bench reads the whole shadow set back after the writes to the
+       active addresses, and a copy with the shadow base decoded without bit 7 failed it.
+       Whether a read of 0x86 leaves the error log alone is not checked.
+     - bench run curve,readback
+   * - DR-31
+     - low
+     - "As it stands at that edge", "returns its reset value 0" and "22 at three lanes"
+       were loose or incomplete.
+     - Reworded: as held just before that edge, 0 until the next COMMIT, and the copy bound
+       at two, three and four lanes.
+     - none needed

@@ -267,39 +267,85 @@ carries out a write, or samples a read value into a holding register, and then
 acknowledges. The holding register stays unchanged until the request falls. While a COMMIT
 copy is pending, writes are acknowledged only after the copy, and reads go on.
 
+Number the ``clk_ring`` rising edges from the one that samples a frame's control byte (edge 0,
+with ``ring_in_frame`` at 1). The node accepts the frame at edge 2. A read is sampled into the
+holding register at the fourth rising ``clk_core`` edge after ring edge 2. A write is carried
+out at the fourth ``clk_core`` edge after ring edge 6, which follows the last data byte, or at
+the first edge after a pending copy if that comes later. The node accepts its next frame no
+earlier than 14 ``clk_ring`` edges after this one. These edges are exact in simulation. In
+silicon a synchronizer flop can miss an edge that falls in its setup and hold window, so each
+``clk_core`` edge above can come one edge later.
+
 
 Registers
 =========
 
 Registers are 32 bits at word addresses. Unlisted addresses read 0 and ignore writes.
-Shadow registers read back the shadow value.
+Shadow registers read back the shadow value. Each active register sits at the address of its
+shadow register with bit 7 set and reads the value that decisions use. Writes to the active
+registers are ignored.
 
-=========  ============  ==================  ================================================  =====
-Address    Name          Access              Bits                                              Reset
-=========  ============  ==================  ================================================  =====
-0x00       CAPABILITY    RO                  [7:0] LANES, [15:8] 32 window entries,
-                                             [23:16] 8 queue entries, [31:24] 6 banks
-0x01       STATUS        RO                  [5:0] valid window entries, [11:8] queue entries
-                                             used, [12] fmt_flush_req, [13] decision
-                                             running, [19:16] error log entries, [20] error
-                                             log overflow
-0x02       TICK_PERIOD   RW                  [15:0] core cycles per angle tick                 234
-0x03       SETTLE        RW, shadow          [15:0] ticks                                      0
-0x04       HEAD_SWITCH   RW, shadow          [15:0] ticks                                      0
-0x05       COMMIT        W, R                write requests the copy, read [0] copy pending
-0x06       ERR_POP       RO, read pops       [31] entry valid, [30] overflow, [11:8] cause,
-                                             [7:0] tag
-0x07       ERR_CTRL      W                   bit 0 at 1 clears the overflow bit
-0x10+k     SEG_START k   RW, shadow          [19:0] D_k (D_0 reads 0 and ignores writes)       0
-0x20+k     SEG_BASE k    RW, shadow          [15:0] B_k                                        0
-0x30+k     SEG_SLOPE k   RW, shadow          [15:0] S_k, unsigned 4.12                         0
-=========  ============  ==================  ================================================  =====
+=========  ==================  ==================  ================================================  =====
+Address    Name                Access              Bits                                              Reset
+=========  ==================  ==================  ================================================  =====
+0x00       CAPABILITY          RO                  [7:0] LANES, [15:8] 32 window entries,
+                                                   [23:16] 8 queue entries, [31:24] 6 banks
+0x01       STATUS              RO                  [5:0] valid window entries, [11:8] queue entries
+                                                   used, [12] fmt_flush_req, [13] decision
+                                                   running, [19:16] error log entries, [20] error
+                                                   log overflow
+0x02       TICK_PERIOD         RW                  [15:0] core cycles per angle tick                 234
+0x03       SETTLE              RW, shadow          [15:0] ticks                                      0
+0x04       HEAD_SWITCH         RW, shadow          [15:0] ticks                                      0
+0x05       COMMIT              W, R                write requests the copy, read [0] copy pending
+0x06       ERR_POP             RO, read pops       [31] entry valid, [30] overflow, [11:8] cause,
+                                                   [7:0] tag
+0x07       ERR_CTRL            W                   bit 0 at 1 clears the overflow bit
+0x10+k     SEG_START k         RW, shadow          [19:0] D_k (D_0 reads 0 and ignores writes)       0
+0x20+k     SEG_BASE k          RW, shadow          [15:0] B_k                                        0
+0x30+k     SEG_SLOPE k         RW, shadow          [15:0] S_k, unsigned 4.12                         0
+0x83       ACTIVE_SETTLE       RO, active          [15:0] settle of the active set                   0
+0x84       ACTIVE_HEAD_SWITCH  RO, active          [15:0] head switch of the active set              0
+0x90+k     ACTIVE_START k      RO, active          [19:0] D_k of the active set (0x90 reads 0)       0
+0xA0+k     ACTIVE_BASE k       RO, active          [15:0] B_k of the active set                      0
+0xB0+k     ACTIVE_SLOPE k      RO, active          [15:0] S_k of the active set                      0
+=========  ==================  ==================  ================================================  =====
 
 COMMIT copies the whole shadow set (D, B, S, settle and head switch) into the active set at
 the first ``clk_core`` edge at which no decision is running, and no decision starts at that
 edge. A decision therefore always uses one complete set. The shadow set, the active set and
 TICK_PERIOD are reset by the core reset, so firmware must load the curve again after every
 core reset. With the reset values every seek time is 0.
+
+The copy edge is the first ``clk_core`` edge after the one that carries out the COMMIT write
+at which no decision is running. A decision runs at edges 1 to I + 10 counted from its start
+(section Decisions and dispatch), and one may start at the edge that carries out the write.
+The copy therefore comes at the next edge, or at edge I + 11 of the decision that is running
+(the edge after ``disp_valid`` rose), and never more than I + 11 edges after the write.
+COMMIT reads 1 from the edge after the write up to and including the copy edge.
+
+A read of an active register returns the set as it was held just before the edge where the
+node samples it. Sampled up to and including the copy edge it returns the set from before the
+copy, because the holding register and the active set load at the same edge, and sampled
+after the copy edge it returns the new set. Over the ring, the order in which the node serves
+the two frames decides which case applies. The next frame is accepted no earlier than 14 ring
+edges after the COMMIT frame, and its read is sampled four core edges after that, so at
+least 10 ring periods (400 ns) after the ring edge that ends the write. That is 46.0 core
+periods, so at least 45 core edges in simulation at any period near 8.696 ns (a coincident
+edge does not count as after) and 44 in silicon. After a ring reset the bound is shorter
+but still enough. A write carried out before the reset stays, the reset lasts at least
+200 ns (section Resets), and the next frame's read is sampled at least two ring periods and
+four core edges after the reset ends, so at least 315 ns or 36 core edges after the write. The copy comes at
+most I + 11 edges after the write (27 at two lanes, 22 at three, 19 at four), so a read
+served after the COMMIT frame always returns the new set and reads COMMIT as 0, and a read
+served before it returns the old set. A pending copy and a read at the copy edge therefore
+cannot be produced over the ring. Their outcomes above follow from the RTL and are given for
+completeness, and the bench measures the margin instead (the closest read it produces comes
+45 edges after a copy). Firmware confirms a COMMIT by reading the active set back. A
+port-level observer sees which frame was served first but not the sampling edges themselves.
+In RTL simulation, with edges taken at the block's pins, the rules in section Register ring
+give them exactly. On a netlist the insertion delay of ``clk_core`` moves each of them by up
+to one edge.
 
 
 Error log
@@ -346,10 +392,34 @@ ring write against COMMIT              A write is acknowledged only after a pend
                                        copy and then requests another.
 COMMIT against a decision              The copy waits for the first edge with no decision
                                        running, and no decision starts at that edge.
+read of the active set against a       A read sampled while the copy is pending returns the
+pending COMMIT copy                    set from before the copy. Over the ring this cannot
+                                       occur, even after a ring reset (section Registers).
+                                       A read served before the COMMIT frame returns the old
+                                       set.
+read of the active set at the COMMIT   The holding register and the active set load at the
+copy edge                              same edge, so the read returns the old set. Over the
+                                       ring this cannot occur either.
+read of the active set after the       It returns the new set. Every read served after the
+COMMIT copy                            COMMIT frame is sampled after the copy edge.
 ring access against a core reset       It is acknowledged without effect. A read returns 0 and
                                        a write is dropped. One entry with cause 5 is logged
                                        after the reset ends, with the address of the last
                                        write dropped during that reset as its tag.
+read of the active set against a       A read sampled at an edge of the core reset returns 0
+core reset                             like any read. One sampled before the first edge of
+                                       the reset returns the active set, even when its
+                                       acknowledge reaches the ring during the reset,
+                                       because only the ring reset clears the holding
+                                       register and the core side of the handshake. One
+                                       sampled after the reset returns 0 until the next
+                                       COMMIT. In simulation the first edge of the reset is
+                                       the third rising ``clk_core`` edge after
+                                       ``rst_core_n`` falls, and the last is the second after
+                                       it rises. Both seek sets are cleared at every edge of
+                                       the reset, so a reset of a single edge, far below the
+                                       100 ns minimum that the rest of the core needs,
+                                       still leaves them at 0.
 ring access against a ring reset       Frames in the ring pipeline are lost. A write not yet
                                        carried out in the core is dropped and not logged,
                                        and one already carried out stays.

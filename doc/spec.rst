@@ -626,3 +626,123 @@ utilization at the floorplan           55.9%
 The routed area includes the scan flops, the clock trees, the window's clock-gate copies and
 the repair buffers. The outline was computed from 56% utilization with the scan-replaced cell
 area and is fixed from here on.
+
+
+Active-set read-back
+====================
+
+Firmware can read the active seek set back over the register ring. It needs this to confirm
+that a COMMIT was taken and, after a drive fault, to log the curve that decisions were using.
+Before this change only the shadow set read back, and the shadow set may already hold the
+next curve.
+
+Each active register sits at the address of its shadow register with bit 7 set.
+
+=========  ==================  ===========  ====================
+Address    Register            Shadow       Bits
+=========  ==================  ===========  ====================
+0x83       ACTIVE_SETTLE       SETTLE       [15:0]
+0x84       ACTIVE_HEAD_SWITCH  HEAD_SWITCH  [15:0]
+0x90+k     ACTIVE_START k      SEG_START k  [19:0], 0x90 reads 0
+0xA0+k     ACTIVE_BASE k       SEG_BASE k   [15:0]
+0xB0+k     ACTIVE_SLOPE k      SEG_SLOPE k  [15:0]
+=========  ==================  ===========  ====================
+
+The registers are read-only, and writes to them are ignored as at any unlisted address. They
+are the active flops themselves, so they read 0 after a core reset like the rest of the
+active set.
+
+The change adds no register. The read multiplexer in ``seek_table`` gains the address groups
+0x8 to 0xB, which select the active flops that the lane lookups already read, and its output
+reaches the ring node's holding register through the existing read path. The holding register
+loads at the ``clk_core`` edge where the node samples the read, so a read returns the active
+set as it was held just before that edge. The COMMIT copy loads the active set at the first edge with no
+decision running after the COMMIT write, so a read sampled at the copy edge would return the
+old set. Over the ring that case is never reached. The node serves one access at a time, and
+the access after a COMMIT write is sampled at least 44 core edges after it (36 if a ring
+reset of the minimum length comes between), while the copy comes at most I + 11 edges after
+the write (27 at two lanes, 22 at three, 19 at four). For example, firmware that
+writes COMMIT and then reads ACTIVE_BASE 3 always gets the new B_3, and a read of COMMIT in
+its place returns 0. The exact rules, including reads that meet a core reset, are in the
+interface specification, sections Register ring, Registers and Where requests meet.
+
+The layout of release 1.0 is frozen, so the change is applied as a functional ECO on that
+layout. The released RTL stays as it is, and the build applies the read-back as a patch to a
+copy of it. Only the read multiplexer of ``seek_table`` changes. The new logic lies on
+``clk_core`` paths from the active flops to the holding register, and the holding register's
+crossing into the ring domain is unchanged.
+
+ECO on the release 1.0 layout
+-----------------------------
+
+``make eco`` first rebuilds the release 1.0 routed database from the frozen scripts. It then
+patches a copy of the RTL and bench with ``eco/readback.patch`` and synthesizes the copy with
+the same script. The two synthesized netlists are simulated side by side on 4,096 random
+patterns, with every register, port and SRAM output as a shared input, and a register whose
+next state differs between them has changed. For this change that is exactly the 20 low bits
+of the ring holding register (``u_ring.holding[19:0]``). Their new fan-in cones are copied
+into the routed database, joined to the kept registers by name, and the gates of the old
+cones that are left without a load are removed. The new cells are spread by the placer at a
+lower density than the kept ones (0.35, with four sites of padding each side, because at
+the flow's own density they piled up beside the active flops and overflowed the routes
+there by 5,000 tracks), then legalized with every kept cell locked.
+
+Kept cells and untouched nets are marked dont_touch from then on, so both repairs work only
+on the new read path and the nets it joins. The new logic is repaired to 1.0 ns of setup
+margin on placement estimates, the touched nets are routed incrementally, and the post-route
+repair of the base flow then runs with 0.8 ns of margin. The margins are wide because the
+path is mostly wire, which sign-off extracts about 12% slower at the slow corner.
+
+Cost
+^^^^
+
+The estimate below bounds the ECO in its sign-off configuration. It comes from the trial
+runs of the ECO script in run eco1-readback, which gave the figures on the right.
+
+===============================  =======================  ====================================
+Item                             Bound                    Trial, run eco1-readback
+===============================  =======================  ====================================
+cells added                      at most 4,000            3,701: 1,814 cone cells, 1,222
+                                                          repair buffers and resized copies,
+                                                          665 spare cells
+cells removed                    at most 1,000            926, the old read multiplexer
+nets routed again                at most 8,500            7,702 (as sign-off counts them)
+utilization                      below 58%                57.6% (56.7% at release 1.0)
+setup, slow corner               at least +0.1 ns         +0.139 ns, on the new read path
+hold, fast corner                at least +0.05 ns        +0.108 ns
+===============================  =======================  ====================================
+
+The read path runs from the ring node's address register through the address decode and a
+multiplexer of about 900 inputs, spread over the 400 x 200 um of the seek table's flops, to
+the holding register 400 um away. It has one ``clk_core`` cycle and is about 7.5 ns long at
+the slow corner, mostly wire. Each active flop gains one load. The lane lookups that the
+same flops feed keep their release 1.0 slack, because their nets and cells are held.
+
+Spare cells
+^^^^^^^^^^^
+
+Spare-cell groups are placed on a regular grid of seven columns by five rows over the core.
+A grid point that falls on a macro or its keep-out moves to the nearest side of that
+keep-out, so that groups also stand in the channels between the banks and in the lane east
+of them, beside the staging, frame and link logic. Each group holds 19 cells: two ``inv_2``,
+one ``inv_4``, one ``buf_2``, two ``nand2_1``, two ``nor2_1``, one ``nand3_1``, one
+``a21oi_1``, one ``o21ai_1``, one ``a22oi_1``, two ``mux2_1``, one ``xor2_1``, two
+``sdfrbpq_1`` scan flops, and one ``tielo`` and one ``tiehi``. Every input is tied to the
+group's ``tielo``, except the flops' ``RESET_B``, which is tied to its ``tiehi``. The outputs
+are left open. The cells are marked dont_touch so that repair never removes them. The flops'
+clock pins are tied low as well, so they are no clock sinks and join no scan chain until a
+fix uses them.
+
+A later fix in metal only disconnects the inputs of the spare cells it needs from the
+group's tie nets and connects them, with their outputs, to the nets of the fix, then routes
+those nets again. Base layers stay as they are. A spare flop that is used gets a clock from
+the nearest leaf buffer of its domain, and its scan input and output join the chain of that
+domain in the same fix.
+
+The bench run ``curve,readback`` reads the whole active set after a core reset, after each of
+two curves committed one after the other (they differ in every bit of every field), while
+the shadow set holds the next curve, and after writes of all ones and all zeros to every
+active address. Segment probes then show that such writes leave the curve that decisions use.
+Reads are swept over a COMMIT in traffic, some with the copy held off by a running decision,
+and over every edge of a core reset, and each outcome is checked against the interface rules.
+A core reset of a single edge, with the next curve in the shadow set, must clear both sets.

@@ -86,7 +86,7 @@
       "+test=workload +seed=1",
       "+test=decision +seed=2",
       "+test=ordering +seed=3",
-      "+test=curve +seed=4",
+      "+test=curve,readback +seed=4",
       "+test=sectors,test_mode +seed=5",
       "+test=link_reset +seed=6",
       "+test=core_reset +seed=7",

@@ -279,6 +279,46 @@ foreach inst [$block getInsts] {
 }
 global_placement -incremental -routability_driven -density $::env(ECO_DENSITY) -pad_left $::env(ECO_PAD) -pad_right $::env(ECO_PAD)
 
+# A grid point over a macro moves to the nearest side of its keep-out, so that groups also
+# stand in the channels and lanes beside the banks, where the staging and link logic is
+proc inside_keep_out {x y boxes} {
+  foreach box $boxes {
+    if {$x > [$box xMin] - 20000 && $x < [$box xMax] + 20000 && $y > [$box yMin] - 20000 && $y < [$box yMax] + 20000} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc free_point {x y boxes core} {
+  if {![inside_keep_out $x $y $boxes]} {
+    return [list $x $y]
+  }
+  set best ""
+  set best_distance 0
+  foreach box $boxes {
+    if {!($x > [$box xMin] - 20000 && $x < [$box xMax] + 20000 && $y > [$box yMin] - 20000 && $y < [$box yMax] + 20000)} {
+      continue
+    }
+    foreach candidate [list [list [expr {[$box xMin] - 25000}] $y] [list [expr {[$box xMax] + 25000}] $y] \
+        [list $x [expr {[$box yMin] - 25000}]] [list $x [expr {[$box yMax] + 25000}]]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] + 5000 || $cx > [$core xMax] - 5000 || $cy < [$core yMin] + 5000 || $cy > [$core yMax] - 5000} {
+        continue
+      }
+      if {[inside_keep_out $cx $cy $boxes]} {
+        continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # Spare-cell groups in a regular grid over the standard-cell area
 # Each group sits in free rows and has its own tie cells, so a metal-only fix later only
 # reconnects wires. The flops have no clock, so the tree and the chains stay as they are.
@@ -304,13 +344,18 @@ for {set column 0} {$column < $columns} {incr column} {
     set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $rows}]
     set x [expr {int($x)}]
     set y [expr {int($y)}]
-    set inside_macro 0
-    foreach box $macro_boxes {
-      if {$x > [$box xMin] - 20000 && $x < [$box xMax] + 20000 && $y > [$box yMin] - 20000 && $y < [$box yMax] + 20000} {
-        set inside_macro 1
+    set location [free_point $x $y $macro_boxes $core]
+    if {$location eq ""} {
+      continue
+    }
+    lassign $location x y
+    set near_other 0
+    foreach group $groups {
+      if {abs([lindex $group 1] - $x) + abs([lindex $group 2] - $y) < 100000} {
+        set near_other 1
       }
     }
-    if {$inside_macro} {
+    if {$near_other} {
       continue
     }
     set group [llength $groups]
@@ -377,7 +422,9 @@ puts "ECO: $held_nets untouched nets held"
 # First repair of the new read path, on placement estimates
 if {$::env(ECO_PLACED_MARGIN) > 0} {
   estimate_parasitics -placement
-  repair_design
+  # Long wires of the spread multiplexer are buffered early, because sign-off's slower
+  # extraction turns a weak gate on such a wire into a slew miss.
+  repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin 50 -cap_margin 30
   repair_timing -setup -setup_margin $::env(ECO_PLACED_MARGIN) -skip_pin_swap -skip_gate_cloning
   detailed_placement
 }

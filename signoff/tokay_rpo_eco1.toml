@@ -128,15 +128,15 @@ extra_rules = false
 # ECO size, bounded by the estimate of the specification, and release 1.0's headroom
 [[goal]]
 figure = "cells_added"
-max = 2600
+max = 4000
 
 [[goal]]
 figure = "cells_removed"
-max = 900
+max = 1000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4500
+max = 8500
 
 [[goal]]
 figure = "setup_slack_ns"
