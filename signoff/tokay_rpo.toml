@@ -118,20 +118,6 @@ reason = "capture domain select, loaded only in shift and static through capture
 [decks]
 extra_rules = false
 
-# Committed views
-# make views writes them from the routed layout, and the copies in views/ must match them.
-[[rebuilt]]
-committed = "views/tokay_rpo.lef"
-built = "build/views/tokay_rpo.lef"
-
-[[rebuilt]]
-committed = "views/tokay_rpo_*.lib"
-built = "build/views/tokay_rpo_*.lib"
-
-[[rebuilt]]
-committed = "views/tokay_rpo_*.sdc"
-built = "build/views/tokay_rpo_*.sdc"
-
 # A timing model arc 50 ps off, which the model check must find
 [[fault]]
 name = "late_setup_arc"
