@@ -63,8 +63,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # What CI runs: the bench and its checks, the flow through global placement, equivalence
-# of that netlist, the constraints on the placed design, and the floorplan and scan targets
-ci: bench ci-flow equivalence early floorplan-check xprop occ
+# of that netlist, the constraints on the placed design, and the floorplan and scan targets;
+# also the ECO patch and its bench
+ci: bench eco-bench ci-flow equivalence early floorplan-check xprop occ
 
 # Stage keys: a stage runs again only when the content of its inputs changes. Only the
 # digests count, so a copy of the project and its build in another folder redoes nothing.
