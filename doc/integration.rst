@@ -9,6 +9,14 @@ The outline was fixed at RTL freeze from 56% starting utilization. It sits betwe
 port layer. Ports and their behaviour are given in the Tokay-RPO interface specification.
 These notes cover what the chip has to provide and check.
 
+Release 1.1 is release 1.0 with one functional ECO, which adds read-only registers of the
+active seek set (ACTIVE_SETTLE, ACTIVE_HEAD_SWITCH, ACTIVE_START k, ACTIVE_BASE k and
+ACTIVE_SLOPE k at the shadow addresses with bit 7 set, in the interface specification,
+section Registers) and 35 groups of spare cells. The outline, the pins and the placement of
+every release 1.0 cell are unchanged, and the abstract (LEF) is the same file. The timing
+models and the mode SDC files are release 1.1's and must replace release 1.0's (section
+Hand-off views). The figures below are release 1.1's unless they name release 1.0.
+
 
 Clocks
 ======
@@ -31,7 +39,7 @@ asynchronous and needs no crossing logic of its own at these ports.
 
 The insertion delay below runs from each clock pin through the controller to every flop and
 SRAM clock pin, at the slow corner with the sign-off parasitics and the 5% late derate, from
-release 1.0 (make clock-insertion). The latency that the chip's tree must balance is the
+release 1.1 (make clock-insertion), which equal release 1.0's. The latency that the chip's tree must balance is the
 mean arrival at the block's registers, which the timing models and the mode SDC files carry
 as numbers for each corner.
 
@@ -39,10 +47,10 @@ as numbers for each corner.
 Clock       Insertion (ns)      Skew (ns)  Limit (ns)  Mean arrival (ns), slow,
                                                        typ, fast
 ==========  ==================  =========  ==========  ==========================
-clk_core    1.342 to 1.890      0.548      2.7 / 0.6   1.667, 1.081, 0.746
-clk_link    1.256 to 1.664      0.408      2.7 / 0.6   1.534, 1.020, 0.728
-clk_ring    by sign-off only    \-         2.7 / 0.6   0.391, 0.252, 0.176
-clk_scan    by sign-off only    \-         2.7 / 0.6   1.506, 0.979, 0.676 (shift)
+clk_core    1.342 to 1.890      0.548      2.7 / 0.6   1.672, 1.084, 0.748
+clk_link    1.256 to 1.664      0.408      2.7 / 0.6   1.535, 1.020, 0.728
+clk_ring    by sign-off only    \-         2.7 / 0.6   0.394, 0.255, 0.178
+clk_scan    by sign-off only    \-         2.7 / 0.6   1.511, 0.982, 0.678 (shift)
 ==========  ==================  =========  ==========  ==========================
 
 The own script reports only the two controller clocks, over flops and SRAM clock pins
@@ -95,13 +103,33 @@ written as a number.
 corner, under the functional SDC, for every input's setup and hold and every output's
 clock-to-output delay. The tolerance is 25 ps. It covers the table interpolation (a few ps)
 and the clock driver, which sees the model's clock pin as one lumped capacitance but the
-netlist's pin behind its wire. In release 1.0 the clk_core ports agree within 14 ps and the
-largest difference is 19.4 ps (``ring_in_data[0]`` hold at the slow corner). Every clk_link and clk_ring arc reads a little late in the
+netlist's pin behind its wire. In release 1.1 the largest difference is 20.1 ps
+(``ring_in_data[0]`` hold at the slow corner; release 1.0 had 19.4 ps). Every clk_link and clk_ring arc reads a little late in the
 model, so the chip should keep 25 ps of margin on those ports. The SDC bounds ``scan_en``,
 ``scan_in``, ``scan_out`` and the three resets in the functional mode with latency-free
 ``set_max_delay`` constraints. A model times these ports only against their clocks, so such a
 bound applied to the model also counts the block's insertion delay, and reads up to 1.5 ns
 off.
+
+
+The ECO changes no pin, but some ports' timing. Release 1.0's models, checked the same way
+against the release 1.1 netlist and parasitics, miss the 25 ps tolerance at 45 figures. The
+flops behind ``fmt_flush_req``, ``fmt_ready``, ``cmd_ready`` and ``disp_valid`` now also feed
+the read multiplexer (the STATUS word), so these outputs come later, ``fmt_flush_req`` by up
+to 335 ps at the slow corner and the others by up to 235 ps. The ring ports moved by up to
+88 ps. Every port still meets its budget in sign-off. The mode SDC files change only in the
+measured clock arrivals, by at most 5 ps.
+
+
+Spare cells
+===========
+
+Release 1.1 holds 35 groups of 19 spare cells (665 in all) on a grid of seven columns by
+five rows, moved off the macros into the channels and lanes beside them. Each group has
+inverters, a buffer, NAND, NOR, AOI, OAI, XOR and multiplexer cells, two scan flops and its
+own tie cells. Their inputs are tied, their outputs open, and the flops have no clock. A
+later fix can use them by changing metal and vias only. The groups and their cells are
+listed in the specification, section Spare cells.
 
 
 Pins and budgets
@@ -148,10 +176,21 @@ belongs to the chip and the block uses nothing above TopMetal1. The SRAM array s
 (VDDARRAY!) is joined to VDD inside the block, so there is no separate array supply pin.
 
 The static IR-drop limit is 3% per rail. Drops in a hierarchy add, so the 3% is shared
-between the block and the chip's grid. At release 1.0 the block itself drops 0.067%
-(0.81 mV) at 38.0 mW on its simulated workload, measured from its TopMetal1 pins. We
-reserve 0.5% for the block, which covers that figure several times over and leaves 2.5% for
-the chip's grid up to the block's pins. A chip that needs more can take it, as long as the
+between the block and the chip's grid. The block's own drop is measured two ways, and both
+are within the limit.
+
+==================================  =======================  ===============================  ========================
+Measurement                         Feed                     Activity                         Worst drop, release 1.1
+==================================  =======================  ===============================  ========================
+sign-off's ir check                 every TopMetal1 pin      the simulated workload, 38.0 mW  0.80 mV, 0.067%
+own script (``make ir-drop``)       the two ends of each     0.1 on data, clocks as the SDC   4.97 mV, 0.41% (VDD)
+                                    TopMetal1 strap only     says, typical corner
+==================================  =======================  ===============================  ========================
+
+Release 1.0 gave 0.81 mV and 4.86 mV. The chip's TopMetal2 grid will feed the straps at more
+points than their ends, so the own script's figure is the pessimistic one, and the budget is
+set from it. We reserve 0.5% for the block, 0.09 points above that figure, which leaves 2.5%
+for the chip's grid up to the block's pins. A chip that needs more can take it, as long as the
 block's measured drop plus the chip's stays within 3%.
 
 
@@ -221,7 +260,10 @@ rst_ring_n  200 ns       nothing
 After every core reset, including the first one, ``fmt_flush_req`` stays 1 until the
 formatter has cancelled every command it holds and answered with ``fmt_flush_ack``. The
 formatter must lower ``fmt_flush_ack`` within 100 ns after ``fmt_flush_req`` falls. Firmware
-must load the seek curve and TICK_PERIOD again after a core reset.
+must load the seek curve and TICK_PERIOD again after a core reset. A ring access that meets
+a core reset is acknowledged without effect, so a read of the active set during a core
+reset returns 0, like the whole set after it. Firmware that resets the core during a dump
+of the active set must discard that dump.
 
 
 Integrator's checklist

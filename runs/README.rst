@@ -4,8 +4,8 @@ Runs
 Each run below decided something about the layout flow. Timing is the flow's own
 (flow constraints, slow corner for setup, both corners for hold), not sign-off.
 A dash means that the run did not reach the stage where the figure is taken. The rows
-lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure and release-1.0
-are synthesis and sign-off runs. Their timing is
+lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure, release-1.0,
+eco1-readback, release-1.0.1 and release-1.1 are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 ======================  =============  ========  ========  =========  =====================  ===  ======================
@@ -31,6 +31,9 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `floorplan-closure`_    sign-off       +0.269    0         +0.110     75 over, 0 short       0    variant e           
 `release-1.0`_          sign-off       +0.516    0         +0.108     \-                     0    32,429 cells, 56.7 %
 `bench-closure`_        bench          \-        \-        \-         \-                     \-   \-
+`eco1-readback`_        sign-off       +0.139    0         +0.108     831 over, 0 short      0    33,124 cells, 57.6 %
+`release-1.0.1`_        sign-off       +0.516    0         +0.108     \-                     0    32,429 cells, 56.7 %
+`release-1.1`_          sign-off       +0.139    0         +0.108     \-                     0    33,124 cells, 57.6 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -53,3 +56,6 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _floorplan-closure: floorplan-closure.rst
 .. _release-1.0: release-1.0.rst
 .. _bench-closure: bench-closure.rst
+.. _eco1-readback: eco1-readback.rst
+.. _release-1.0.1: release-1.0.1.rst
+.. _release-1.1: release-1.1.rst
