@@ -21,7 +21,23 @@ From ``make signoff`` (base configuration)::
     PASS  faults       9 of 9 items passed
     SIGNOFF PASS tokay_rpo: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-The release run: see the end of this record.
+The release run, ``signoff run signoff/tokay_rpo.toml --release`` on the same build::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 123 s
+    PASS  slack        45 of 45 items passed, 619 s
+    PASS  drc          3 of 3 items passed, 805 s
+    PASS  clocks       30 of 30 items passed, 978 s
+    PASS  lvs          12 of 12 items passed, 1027 s
+    PASS  mutants      2 of 2 items passed, 1541 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 168 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tokay_rpo: 31 passed; not applicable: frozen, rebuilt, levels
+
+Lock passed, because the clone stood beside the locked limits. Record is not applicable on
+the ``--record`` run of ``make signoff``, which writes the figures, and passed in the release
+run.
 
 =================================  ==============================================
 Figure                             Release 1.0.1

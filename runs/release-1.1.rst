@@ -27,7 +27,24 @@ From ``make signoff`` (ECO configuration)::
     PASS  goals        10 of 10 items passed
     SIGNOFF PASS tokay_rpo_eco1: 31 passed; not applicable: levels, faults, record
 
-The release run: see the end of this record.
+The release run, ``signoff run signoff/tokay_rpo_eco1.toml --release`` on the same build::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 166 s
+    PASS  frozen       7 of 7 items passed, 172 s
+    PASS  slack        45 of 45 items passed, 589 s
+    PASS  clocks       30 of 30 items passed, 868 s
+    PASS  lvs          12 of 12 items passed, 926 s
+    PASS  drc          3 of 3 items passed, 1181 s
+    PASS  mutants      2 of 2 items passed, 1711 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tokay_rpo_eco1: 32 passed; not applicable: levels, faults
+
+Lock passed, because the clone stood beside the locked limits. Record is not applicable on
+the ``--record`` run of ``make signoff``, which writes the figures, and passed in the release
+run.
 
 Release 1.0.1 against release 1.1
 ---------------------------------

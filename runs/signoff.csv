@@ -17,3 +17,21 @@ tokay_rpo,setup_slack_ns,0.515735
 tokay_rpo,synth_cells,32429
 tokay_rpo,timed_endpoints,39509
 tokay_rpo,wire_length_um,2.73435e+06
+tokay_rpo_eco1,bench_decision_cycles,21
+tokay_rpo_eco1,bench_lanes,3
+tokay_rpo_eco1,bench_stream_mwords_per_s,28.752
+tokay_rpo_eco1,cell_area_um2,734999
+tokay_rpo_eco1,core_area_um2,3.26185e+06
+tokay_rpo_eco1,decision_excess_cycles,0.333333
+tokay_rpo_eco1,die_area_um2,3.45023e+06
+tokay_rpo_eco1,excepted_endpoints,13276
+tokay_rpo_eco1,exceptions,31
+tokay_rpo_eco1,hold_slack_ns,0.107687
+tokay_rpo_eco1,max_delays_ns,6
+tokay_rpo_eco1,multicycles,7
+tokay_rpo_eco1,period_ns,8.695
+tokay_rpo_eco1,power_mw,38.0371
+tokay_rpo_eco1,setup_slack_ns,0.139062
+tokay_rpo_eco1,synth_cells,33124
+tokay_rpo_eco1,timed_endpoints,39509
+tokay_rpo_eco1,wire_length_um,2.95906e+06
