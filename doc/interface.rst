@@ -256,8 +256,9 @@ served 1                               forwards it unchanged
 =====================================  ====================================================
 
 A read must be acknowledged by the core within three ``clk_ring`` cycles of its request to
-be served, which the core side always meets while ``clk_core`` runs. A read that misses it
-is refused in the same way. Frames for this node
+be served, which the core side always meets while ``clk_core`` runs and the core is out of
+reset. A read that misses it is refused in the same way. From release 1.2 a read that meets
+a core reset is held until the reset ends (section Resets), so it can miss the deadline. Frames for this node
 should start at least 16 ``clk_ring`` cycles apart, or the later one may find the handshake
 busy.
 
@@ -271,7 +272,11 @@ Number the ``clk_ring`` rising edges from the one that samples a frame's control
 with ``ring_in_frame`` at 1). The node accepts the frame at edge 2. A read is sampled into the
 holding register at the fourth rising ``clk_core`` edge after ring edge 2. A write is carried
 out at the fourth ``clk_core`` edge after ring edge 6, which follows the last data byte, or at
-the first edge after a pending copy if that comes later. The node accepts its next frame no
+the first edge after a pending copy if that comes later. A read that would be sampled at an
+edge of a core reset is sampled at the first edge after the reset instead. It is served if
+that edge comes before ring edge 5, at which the node sets the served bit, and refused
+otherwise. That holds for a read sampled up to the 13th ``clk_core`` edge after ring edge 2,
+fails from the 15th on, and depends on the phase of the two clocks at the 14th. The node accepts its next frame no
 earlier than 14 ``clk_ring`` edges after this one. These edges are exact in simulation. In
 silicon a synchronizer flop can miss an edge that falls in its setup and hold window, so each
 ``clk_core`` edge above can come one edge later.
@@ -292,15 +297,16 @@ Address    Name                Access              Bits                         
                                                    [23:16] 8 queue entries, [31:24] 6 banks
 0x01       STATUS              RO                  [5:0] valid window entries, [11:8] queue entries
                                                    used, [12] fmt_flush_req, [13] decision
-                                                   running, [19:16] error log entries, [20] error
-                                                   log overflow
+                                                   running, [14] RESET_SEEN, [19:16] error log
+                                                   entries, [20] error log overflow
 0x02       TICK_PERIOD         RW                  [15:0] core cycles per angle tick                 234
 0x03       SETTLE              RW, shadow          [15:0] ticks                                      0
 0x04       HEAD_SWITCH         RW, shadow          [15:0] ticks                                      0
 0x05       COMMIT              W, R                write requests the copy, read [0] copy pending
 0x06       ERR_POP             RO, read pops       [31] entry valid, [30] overflow, [11:8] cause,
                                                    [7:0] tag
-0x07       ERR_CTRL            W                   bit 0 at 1 clears the overflow bit
+0x07       ERR_CTRL            W                   bit 0 at 1 clears the overflow bit, bit 1 at
+                                                   1 clears RESET_SEEN
 0x10+k     SEG_START k         RW, shadow          [19:0] D_k (D_0 reads 0 and ignores writes)       0
 0x20+k     SEG_BASE k          RW, shadow          [15:0] B_k                                        0
 0x30+k     SEG_SLOPE k         RW, shadow          [15:0] S_k, unsigned 4.12                         0
@@ -316,6 +322,22 @@ the first ``clk_core`` edge at which no decision is running, and no decision sta
 edge. A decision therefore always uses one complete set. The shadow set, the active set and
 TICK_PERIOD are reset by the core reset, so firmware must load the curve again after every
 core reset. With the reset values every seek time is 0.
+
+RESET_SEEN (STATUS bit 14, from release 1.2) is set at every edge of a core reset and reads 1
+after it, including after the first reset at power-up. A ring reset leaves it as it is. Only
+a write of ERR_CTRL with bit 1 at 1 clears it, at the edge that carries out the write. A
+write that meets a core reset is dropped, so a clear and a reset at one edge leave the bit
+set, and a clear carried out at the first edge after a reset clears it. A clear that is
+refused, or lost in a ring reset, leaves the bit set, and firmware then only repeats work.
+A read of STATUS does not clear the bit, because that read could itself be refused or lost.
+
+Firmware reads a consistent dump of the active set (its 50 registers, ACTIVE_SETTLE,
+ACTIVE_HEAD_SWITCH and the three groups of 16) as follows. It writes ERR_CTRL with bit 1 at
+1, reads the 50 registers, repeating each refused frame as usual, and then reads STATUS. If
+RESET_SEEN is 1, a core reset came between the clear and the STATUS read and may have torn
+the dump, so firmware repeats the whole sequence. If it is 0, no edge of a core reset came
+between the edge that carried out the clear and the edge that sampled STATUS, and every read
+of the dump was sampled in that interval, so the dump is one set.
 
 The copy edge is the first ``clk_core`` edge after the one that carries out the COMMIT write
 at which no decision is running. A decision runs at edges 1 to I + 10 counted from its start
@@ -402,18 +424,38 @@ copy edge                              same edge, so the read returns the old se
                                        ring this cannot occur either.
 read of the active set after the       It returns the new set. Every read served after the
 COMMIT copy                            COMMIT frame is sampled after the copy edge.
-ring access against a core reset       It is acknowledged without effect. A read returns 0 and
-                                       a write is dropped. One entry with cause 5 is logged
-                                       after the reset ends, with the address of the last
-                                       write dropped during that reset as its tag.
-read of the active set against a       A read sampled at an edge of the core reset returns 0
-core reset                             like any read. One sampled before the first edge of
-                                       the reset returns the active set, even when its
-                                       acknowledge reaches the ring during the reset,
-                                       because only the ring reset clears the holding
-                                       register and the core side of the handshake. One
-                                       sampled after the reset returns 0 until the next
-                                       COMMIT. In simulation the first edge of the reset is
+ring write against a core reset       It is acknowledged without effect and dropped. One
+                                       entry with cause 5 is logged after the reset ends,
+                                       with the address of the last write dropped during that
+                                       reset as its tag.
+ring read against a core reset         From release 1.2 it is held until the reset ends and
+                                       sampled at the first edge after it, so it never
+                                       returns a value sampled in reset. It is served with
+                                       that value if the edge comes before ring edge 5 of its
+                                       frame (section Register ring), and refused otherwise.
+                                       Release 1.1 acknowledged it at once and returned 0.
+frames after a held read               While a read is held and until its handshake has
+                                       completed, every frame for this node finds the
+                                       handshake busy and is refused. A write in such a frame
+                                       is neither carried out nor logged, so firmware repeats
+                                       it. During a long core reset, writes are taken and
+                                       dropped until the first read, which is held, and every
+                                       later frame of the reset is refused.
+ERR_CTRL clear of RESET_SEEN and a     The write is dropped, so the bit stays set. A clear
+core reset at one edge                 carried out at the edge before the first edge of the
+                                       reset is followed by the reset, which sets the bit
+                                       again.
+ERR_CTRL clear against a ring reset    A clear lost in the ring pipeline or not yet carried
+                                       out is not carried out, and the bit stays set. One
+                                       already carried out stays.
+read of the active set against a       A read sampled before the first edge of the reset
+core reset                             returns the active set, even when its acknowledge
+                                       reaches the ring during the reset, because only the
+                                       ring reset clears the holding register and the core
+                                       side of the handshake. A read that meets the reset is
+                                       held as above, and one sampled after the reset
+                                       returns 0 until the next COMMIT. A dump torn by the
+                                       reset is shown by RESET_SEEN (section Registers). In simulation the first edge of the reset is
                                        the third rising ``clk_core`` edge after
                                        ``rst_core_n`` falls, and the last is the second after
                                        it rises. Both seek sets are cleared at every edge of
@@ -480,7 +522,9 @@ reset. A frame on the link ends at once with one extra word (data 0) carrying
 the extra word follows it, unless that word already carried ``link_tx_last``, in which case
 the frame simply ends. If ``link_conn_req`` is high and not yet granted, it stays high until
 ``link_conn_ack``, and the frame is then the single extra word. The core side of the ring
-handshake runs on. After the reset the flush handshake below runs before any decision.
+handshake runs on. It acknowledges a write at once and drops it, and from release 1.2 it
+holds a read until the reset ends, so that the ring port, too, completes no read while the
+core is in reset. After the reset the flush handshake below runs before any decision.
 
 **Link reset alone.** ``link_tx`` and the FIFO's link side reset, and the FIFO is emptied on
 both sides. ``link_conn_req`` and ``link_tx_valid`` fall at the first edge of the reset,
