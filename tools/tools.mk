@@ -15,6 +15,9 @@ SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT_FILE)
 # Layout session on a saved database
 LAYOUT_CMD = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# The router's own options for the metal-only ECO's routing
+ROUTE_HOOKS := $(CURDIR)/tools/route_hooks.tcl
+
 # Equivalence: reference from the RTL without the scan outputs
 EQUIV_REF_CMD = $(SYNTH_EXE) ref --top $(DESIGN) --threads $(NUM_CORES) \
 	--lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
