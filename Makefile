@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
-.PHONY: eco eco-source eco-synth eco-bench mutant-proofs
+.PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench
 .PHONY: bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
@@ -64,8 +64,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # What CI runs: the bench and its checks, the flow through global placement, equivalence
 # of that netlist, the constraints on the placed design, and the floorplan and scan targets;
-# also the ECO patch and its bench
-ci: bench eco-bench ci-flow equivalence early floorplan-check xprop occ
+# also the ECO patches and their benches
+ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop occ
 
 # Stage keys: a stage runs again only when the content of its inputs changes. Only the
 # digests count, so a copy of the project and its build in another folder redoes nothing.
@@ -248,6 +248,98 @@ $(STAMPS)/eco-gds.done: $(STAMPS)/eco-gds.key
 		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(ECO_LOGS)/6_port_check.log
 	cp $< $@
 
+# Metal-only ECO 2 on the routed release 1.1 database
+# The copy of ECO 1 is patched again and synthesized, the change is mapped onto spare cells
+# by function and place, and only the nets it connects are routed again, on Metal1 to
+# Metal4, with every other wire held. Nothing is placed, so the finish runs on the result.
+ECO2 := eco2
+ECO2_PATCH := eco/reset_seen.patch
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RTL))
+ECO2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO2)
+ECO2_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(ECO2)
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO2) \
+	SDC_FILE=$(abspath $(SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	-o $(ECO2_RESULTS)/1_2_yosys.v -o $(ECO2_RESULTS)/1_2_yosys.sdc
+ECO2_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# Spare cells whose pins the held wiring of release 1.1 shuts in (run eco2, the router's
+# pin-access errors), so the mapping takes the next nearest
+ECO2_AVOID := spare_17_flop_16
+ECO2_CHANGED = u_ring\.access\$$.* u_ring\.acknowledge\$$.* u_ring\.holding\[14\]\$$.* u_ring\.reset_seen\$$.*
+
+$(STAMPS)/eco2-source.key: FORCE
+	$(call stage_key,$(RTL) $(wildcard tb/*) $(ECO_PATCH) $(ECO2_PATCH),eco2-source)
+$(STAMPS)/eco2-synth.key: $(STAMPS)/eco2-source.done FORCE
+	$(call stage_key,$(ECO2_RTL) $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk,$(RTL) $(SDC) $(SYNTH_CMD))
+$(STAMPS)/eco2-map.key: $(STAMPS)/eco2-synth.done $(STAMPS)/eco-gds.done FORCE
+	$(call stage_key,$(filter-out FORCE,$^) eco/spare_map.py eco/spare_check.py eco/cone_diff.py,eco2-map $(ECO2_CHANGED) $(ECO2_AVOID))
+$(STAMPS)/eco2-patch.key: $(STAMPS)/eco2-map.done FORCE
+	$(call stage_key,$< eco/reset_seen_eco.tcl,eco2-patch)
+$(STAMPS)/eco2-route.key: $(STAMPS)/eco2-patch.done FORCE
+	$(call stage_key,$< eco/route_changed.tcl eco/splice_routes.py $(ROUTE_HOOKS),eco2-route)
+$(STAMPS)/eco2-gds.key: $(STAMPS)/eco2-route.done FORCE
+	$(call stage_key,$< eco/load_routed.tcl $(GDS_INPUTS),eco2-gds)
+
+eco2-source: $(STAMPS)/eco2-source.done
+$(STAMPS)/eco2-source.done: $(STAMPS)/eco2-source.key
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO2_PATCH)
+	cp $< $@
+
+eco2-synth: $(STAMPS)/eco2-synth.done
+$(STAMPS)/eco2-synth.done: $(STAMPS)/eco2-synth.key
+	rm -rf $(ECO2_DIR)/synth && mkdir -p $(ECO2_DIR)/synth
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) $(ECO2_DIR)/synth/$(DESIGN).v $(ECO2_DIR)/synth/stages \
+		$(abspath $(SDC)) $(ECO2_RTL) 2>&1 | tee $(ECO2_DIR)/synth/synth.log
+	cp $< $@
+
+# The changed registers must be exactly the expected ones, and the mapped netlist must
+# match the resynthesized one on the random patterns
+$(STAMPS)/eco2-map.done: $(STAMPS)/eco2-map.key
+	mkdir -p $(ECO2_DIR)
+	python3 eco/spare_check.py changes --old $(ECO_DIR)/synth/$(DESIGN).v --new $(ECO2_DIR)/synth/$(DESIGN).v \
+		--liberty $(ECO_LIBERTY) $(foreach register,$(ECO2_CHANGED),--expect '$(register)') \
+		--report $(ECO2_DIR)/changes.txt
+	python3 eco/spare_map.py --layout $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+		--new $(ECO2_DIR)/synth/$(DESIGN).v --liberty $(ECO_LIBERTY) \
+		--edits $(ECO2_DIR)/edits.tcl --report $(ECO2_DIR)/map.txt --avoid $(ECO2_AVOID)
+	mkdir -p $(ECO2_LOGS)
+	grep '^Scan: chain' $(ECO2_DIR)/map.txt > $(ECO2_LOGS)/3_9_scan_chains.log
+	cp $< $@
+
+$(STAMPS)/eco2-patch.done: $(STAMPS)/eco2-patch.key
+	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS)
+	BASE_RESULTS=$(ECO_RESULTS) ECO_EDITS=$(ECO2_DIR)/edits.tcl ECO_PATCHED_DEF=$(ECO2_DIR)/patched.def \
+	ECO_NETS=$(ECO2_DIR)/nets.txt ECO_RECORD=$(ECO2_DIR)/changes_layout.txt \
+	ECO_EXCEPT=$(ECO2_DIR)/tokay_rpo_eco2.except.toml \
+		$(LAYOUT_CMD) eco/reset_seen_eco.tcl 2>&1 | tee $(ECO2_LOGS)/5_5_reset_seen.log
+	cp $< $@
+
+$(STAMPS)/eco2-route.done: $(STAMPS)/eco2-route.key
+	ECO_DEF_IN=$(ECO2_DIR)/patched.def ECO_NETS=$(ECO2_DIR)/nets.txt ECO_DEF_OUT=$(ECO2_DIR)/routed_scratch.def ROUTE_HOOKS=$(ROUTE_HOOKS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+		$(LAYOUT_CMD) eco/route_changed.tcl 2>&1 | tee $(ECO2_LOGS)/5_6_route_changed.log
+	python3 eco/splice_routes.py --full $(ECO2_DIR)/patched.def --routed $(ECO2_DIR)/routed_scratch.def \
+		--nets $(ECO2_DIR)/nets.txt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(ECO2_DIR)/routed.def 2>&1 | tee $(ECO2_LOGS)/5_7_splice.log
+	cp $< $@
+
+# The spliced DEF becomes the finish's input
+eco2: $(STAMPS)/eco2-gds.done
+$(STAMPS)/eco2-gds.done: $(STAMPS)/eco2-gds.key
+	ECO_DEF=$(ECO2_DIR)/routed.def ECO_ODB=$(ECO2_RESULTS)/6_1_fill.odb ECO_LEFS="$(ECO2_LEFS)" \
+		$(LAYOUT_CMD) eco/load_routed.tcl 2>&1 | tee $(ECO2_LOGS)/5_8_load.log
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	$(ECO2_ORFS) do-6_report do-gds
+	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(ECO2_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(ECO2_LOGS)/6_port_check.log
+	cp $< $@
+
 # Restart one stage: make redo-place
 redo-%:
 	rm -f $(STAMPS)/$*.key $(STAMPS)/$*.done
@@ -269,8 +361,8 @@ $(CI_DIR)/checks.done: $(STAMPS)/globalplace.done flow/checks.tcl
 # timing model is written in a session of its own, from the functional SDC.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
-VIEWS_RESULTS ?= $(ECO_RESULTS)
-VIEWS_DONE ?= $(STAMPS)/eco-gds.done
+VIEWS_RESULTS ?= $(ECO2_RESULTS)
+VIEWS_DONE ?= $(STAMPS)/eco2-gds.done
 VIEW_SETUP = RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
 views: $(VIEWS_DONE)
 	@mkdir -p $(VIEWS)/work
@@ -311,7 +403,7 @@ model-check:
 	done
 	tclsh scripts/model_check.tcl $(MODEL_CHECK) 2>&1 | tee $(MODEL_CHECK)/report.txt
 
-# Layout that the own checks read: release 1.0 (base) or its ECO (eco1)
+# Layout that the own checks read: release 1.0 (base), 1.1 (eco1) or 1.2 (eco2)
 LAYOUT ?= base
 ifeq ($(LAYOUT),base)
 CHECK_RESULTS := $(RESULTS)
@@ -320,6 +412,8 @@ CHECK_OUT := $(BUILD)
 CHECK_RTL := $(CURDIR)/rtl
 CHECK_CONFIG := $(SIGNOFF_CONFIG)
 CHECK_NAME := tokay_rpo
+CHECK_SOURCE :=
+CHECK_LOGS := $(LOGS)
 FLOORPLAN_DEF ?= $(CI_DIR)/$(DESIGN)_placed.def
 FLOORPLAN_DONE ?= ci-flow
 UTILIZATION_ALLOWANCE := 0.0
@@ -330,12 +424,26 @@ CHECK_OUT := $(BUILD)/$(ECO)
 CHECK_RTL := $(ECO_SRC)/rtl
 CHECK_CONFIG := signoff/tokay_rpo_$(ECO).toml
 CHECK_NAME := tokay_rpo_$(ECO)
+CHECK_SOURCE := $(STAMPS)/eco-source.done
+CHECK_LOGS := $(LOGS)
 FLOORPLAN_DEF ?= $(ECO_RESULTS)/6_final.def
 FLOORPLAN_DONE := $(STAMPS)/eco-gds.done
 # The ECO adds its cells to the frozen outline: about 0.5 points
 UTILIZATION_ALLOWANCE := 1.0
+else ifeq ($(LAYOUT),$(ECO2))
+CHECK_RESULTS := $(ECO2_RESULTS)
+CHECK_DONE := $(STAMPS)/eco2-gds.done
+CHECK_OUT := $(BUILD)/$(ECO2)
+CHECK_RTL := $(ECO2_SRC)/rtl
+CHECK_CONFIG := signoff/tokay_rpo_$(ECO2).toml
+CHECK_NAME := tokay_rpo_$(ECO2)
+CHECK_SOURCE := $(STAMPS)/eco2-source.done
+CHECK_LOGS := $(ECO2_LOGS)
+FLOORPLAN_DEF ?= $(ECO2_RESULTS)/6_final.def
+FLOORPLAN_DONE := $(STAMPS)/eco2-gds.done
+UTILIZATION_ALLOWANCE := 1.0
 else
-$(error LAYOUT is base or $(ECO))
+$(error LAYOUT is base, $(ECO) or $(ECO2))
 endif
 
 # Layout picture, routed if there is a routed layout
@@ -355,6 +463,11 @@ eco-bench: $(STAMPS)/eco-source.done
 	$(SIGNOFF) run signoff/tokay_rpo_$(ECO).toml -j $(SIGNOFF_JOBS) --only design,bench --out $(SIGNOFF_OUT)/eco_bench 2>&1 | tee $(BUILD)/eco_bench.log
 	@tail -1 $(BUILD)/eco_bench.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
 
+# The second patch's description and bench
+eco2-bench: $(STAMPS)/eco2-source.done
+	$(SIGNOFF) run signoff/tokay_rpo_$(ECO2).toml -j $(SIGNOFF_JOBS) --only design,bench --out $(SIGNOFF_OUT)/eco2_bench 2>&1 | tee $(BUILD)/eco2_bench.log
+	@tail -1 $(BUILD)/eco2_bench.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
+
 # Constraints and taps on the placed design, every mode and corner
 early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_DIR)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/early 2>&1 | tee $(BUILD)/early.log
@@ -370,7 +483,7 @@ floorplan-check-final: $(CHECK_DONE)
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_RESULTS)/6_final.def FLOORPLAN_DONE=$(CHECK_DONE)
 
 # Four-state start-up check of the RTL
-xprop: $(if $(filter $(ECO),$(LAYOUT)),$(STAMPS)/eco-source.done)
+xprop: $(CHECK_SOURCE)
 	XPROP_DIR=$(CHECK_OUT)/xprop RTL_DIR=$(CHECK_RTL) $(XPROP_CMD)
 
 # The same on the final netlist
@@ -378,13 +491,13 @@ xprop-netlist: $(CHECK_DONE)
 	XPROP_DIR=$(CHECK_OUT)/xprop_netlist NETLIST=$(CHECK_RESULTS)/6_final.v $(XPROP_CMD)
 
 # Clock controller simulation with pulse widths
-occ: $(if $(filter $(ECO),$(LAYOUT)),$(STAMPS)/eco-source.done)
+occ: $(CHECK_SOURCE)
 	OCC_OUT=$(CHECK_OUT)/occ RTL_DIR=$(CHECK_RTL) $(OCC_CMD)
 
 # Scan flush through every chain of the final netlist
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 scan-shift: $(CHECK_DONE)
-	SCAN_DIR=$(CHECK_OUT)/scan NETLIST=$(SCAN_NETLIST) CHAINS=$(CHECK_RESULTS)/scan_chains.txt $(SCAN_SHIFT_CMD)
+	SCAN_DIR=$(CHECK_OUT)/scan NETLIST=$(SCAN_NETLIST) LOG_DIR=$(CHECK_LOGS) $(SCAN_SHIFT_CMD)
 
 # Clock insertion and skew per sink group on the routed layout at the slow corner
 clock-insertion: $(CHECK_DONE)
@@ -413,22 +526,23 @@ mutant-proofs:
 SIGNOFF_CHECKS := signoff-run clock-insertion ir-drop scan-shift xprop xprop-netlist occ floorplan-check-final
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds eco views
+	$(MAKE) gds eco eco2 views
 	$(MAKE) picture LAYOUT=base
 	$(MAKE) picture LAYOUT=$(ECO)
+	$(MAKE) picture LAYOUT=$(ECO2)
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-		for layout in base $(ECO); do \
+		for layout in base $(ECO) $(ECO2); do \
 			$(MAKE) $$check LAYOUT=$$layout || failed="$$failed $$check($$layout)"; \
 		done; \
 	done; \
-	$(MAKE) model-check || failed="$$failed model-check($(ECO))"; \
+	$(MAKE) model-check || failed="$$failed model-check($(ECO2))"; \
 	$(MAKE) mutant-proofs || failed="$$failed mutant-proofs"; \
 	if [ -n "$$failed" ]; then \
 		echo "sign-off FAILED:$$failed"; \
 		exit 1; \
 	fi; \
-	echo "sign-off PASSED: SIGNOFF PASS on base and $(ECO), and every own check on both"
+	echo "sign-off PASSED: SIGNOFF PASS on base, $(ECO) and $(ECO2), and every own check on each"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
@@ -437,6 +551,6 @@ signoff-run:
 	@tail -1 $(CHECK_OUT)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
 
 clean:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(ECO_DIR) $(BUILD)/$(ECO) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
+	rm -rf $(FLOW_WORK) $(VIEWS) $(ECO_DIR) $(ECO2_DIR) $(BUILD)/$(ECO) $(BUILD)/$(ECO2) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
 
 FORCE:

@@ -323,3 +323,120 @@ Where requests meet. Bench runs are those of the ECO's design file, eco/design.j
      - Reworded: as held just before that edge, 0 until the next COMMIT, and the copy bound
        at two, three and four lanes.
      - none needed
+
+Release 1.2 change
+==================
+
+The held ring read and RESET_SEEN were reviewed from the requirements and the change's own
+specification alone. The reviewer worked a read at each edge from five before to five after a
+core reset of the minimum length, a late acknowledge after a refusal and the next frame, the
+clear and a core reset at one edge, a ring reset with a clear in flight, and a dump torn at
+each of its reads. Cases that the specification already gave exactly and correctly are not
+listed. Bench run held_reads is the release 1.2 run of eco/design2.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-32
+     - high
+     - The rule "served if that edge comes before ring edge 5" was read as ring edge 5
+       setting the served bit, which two synchronizer flops could not meet for a read
+       sampled at the 13th core edge.
+     - The rule was right and is now derived in section Register ring: the first
+       synchronizer flop catches the acknowledge at ring edge 5, the second shows it at
+       ring edge 6, and the control byte leaves at ring edge 7.
+     - bench run held_reads, every core edge around a reset of the minimum length, served
+       and refused outcomes predicted from the port edges
+   * - DR-33
+     - high
+     - A write that meets a core reset is still acknowledged during the reset, so the ring
+       port completes a transfer while the logic behind it is in reset.
+     - Kept as the release 1.1 outcome, with the reason in the specification: refusing it
+       needs a ring-side copy of the core reset and a change of the ring-side state
+       machine, beyond the spare cells in metal. The write is not carried out and is
+       logged with cause 5, so firmware repeats it.
+     - bench run ring_reset (write swept over a core reset) and held_reads (writes in a
+       long reset)
+   * - DR-34
+     - high
+     - The gates listed for the RESET_SEEN next state (two NAND2, an O21AI, a NOR2 and an
+       inverter) gave ``core_rst | ~(reset_seen & ~clear)``, which toggles the bit outside
+       reset.
+     - Mapped again before any layout run: a NAND3, an O21AI and a NAND2 give
+       ``core_rst | (reset_seen & ~clear)``, and the cost estimate fell from 9 spare cells
+       to 7. eco/spare_map.py now compares the mapped netlist with the resynthesized one
+       before layout, which would have shown the fault.
+     - eco/spare_map.py compare, and the sign-off's equiv check of the ECO netlist
+   * - DR-35
+     - high
+     - The dump rule let firmware send frames ahead and repeat refused ones later, so a
+       clear refused behind a held read could be carried out after a reset while the
+       reads sent before it had returned the old set, and STATUS then read 0.
+     - The rule now sends one frame at a time, each only once the last came back served,
+       and starts again from the clear when a frame is lost.
+     - bench run held_reads, dump torn at each of its 50 reads
+   * - DR-36
+     - medium
+     - It was not said when ``access`` falls, so a read sampled before the reset could look
+       held and return 0.
+     - The specification now says that ``access`` falls at the edge that samples a read.
+     - bench run held_reads, reads sampled before the first reset edge
+   * - DR-37
+     - medium
+     - "Until its handshake has completed" gave no edge at which the node takes frames
+       again after a held read.
+     - Section Register ring now gives it: a frame whose ring edge 2 comes at least six
+       ring edges after the held sample edge is taken.
+     - bench run held_reads, frames after a held read
+   * - DR-38
+     - medium
+     - A refused or lost clear was said to leave the bit "set", where it leaves it as it
+       was, and the coincident edge with a ring reset was not given.
+     - Reworded, and the clear follows the rule of any ring write against a ring reset.
+     - bench run held_reads, clear lost in a ring reset
+   * - DR-39
+     - medium
+     - If the RESET_SEEN flop's clock leaf were behind a clock gate, a reset edge could be
+       missed.
+     - The leaf is taken only from the ungated branch that clocks the ring node's
+       core-side flops, which the specification now says.
+     - eco/spare_map.py (the leaf's root must be that of ``u_ring.access``), clock check of
+       the sign-off
+   * - DR-40
+     - medium
+     - The random-pattern register compares were read as a copy of the sign-off's
+       equivalence check.
+     - They stay as mapping aids, named so in the specification. The proof is the
+       sign-off's equiv check.
+     - none needed
+   * - DR-41
+     - low
+     - A held ERR_POP read that is then refused could seem to remove an entry.
+     - Now in Where requests meet: it is sampled after the reset with the log empty, so it
+       removes nothing.
+     - bench run held_reads
+   * - DR-42
+     - low
+     - The STATUS bit's multiplexer seemed to force holding bit 14 during a hold.
+     - It cannot, because the STATUS select holds ``~core_rst``, which the specification
+       now says.
+     - eco/spare_map.py compare, equiv check
+   * - DR-43
+     - low
+     - Loose words: "completes no read while in reset", "the first three changes", "stays
+       set", a dump being one set with a COMMIT written during it, and the data bytes of a
+       refused held read.
+     - Reworded, and the COMMIT condition and unchanged data bytes added.
+     - none needed
+   * - DR-44
+     - low
+     - The first reset edge is given as two or three edges after the fall in section Resets
+       and as the third in simulation elsewhere.
+     - Not changed: the first is the silicon range and the second the simulation case.
+     - none needed

@@ -272,11 +272,22 @@ Number the ``clk_ring`` rising edges from the one that samples a frame's control
 with ``ring_in_frame`` at 1). The node accepts the frame at edge 2. A read is sampled into the
 holding register at the fourth rising ``clk_core`` edge after ring edge 2. A write is carried
 out at the fourth ``clk_core`` edge after ring edge 6, which follows the last data byte, or at
-the first edge after a pending copy if that comes later. A read that would be sampled at an
-edge of a core reset is sampled at the first edge after the reset instead. It is served if
-that edge comes before ring edge 5, at which the node sets the served bit, and refused
-otherwise. That holds for a read sampled up to the 13th ``clk_core`` edge after ring edge 2,
-fails from the 15th on, and depends on the phase of the two clocks at the 14th. The node accepts its next frame no
+the first edge after a pending copy if that comes later. The acknowledge rises at the edge
+that samples a read. The first flop of its synchronizer must catch it at ring edge 5, so
+that the second shows it at ring edge 6, where the node decides between served and refused
+for the control byte that leaves at ring edge 7. A read that would be sampled at an edge of
+a core reset is sampled at the first edge after the reset instead. It is served if that edge
+comes before ring edge 5 (a coincident edge is not before it), and refused otherwise. That
+holds for a read sampled up to the 13th ``clk_core`` edge after ring edge 2, fails from the
+15th on, and depends on the phase of the two clocks at the 14th. A normal read, sampled at
+the fourth edge, meets it with about nine core periods to spare.
+
+After a held read the handshake is busy until the ring side sees the acknowledge fall. The
+request falls at the third ring edge after the sample edge, the acknowledge at the third
+core edge after that, and the ring side sees it low two ring edges later. A frame whose ring
+edge 2 comes at least six ring edges after the held sample edge is therefore taken, and an
+earlier one is refused. The spacing of 16 ring cycles above holds between frames that meet
+no core reset. The node accepts its next frame no
 earlier than 14 ``clk_ring`` edges after this one. These edges are exact in simulation. In
 silicon a synchronizer flop can miss an edge that falls in its setup and hold window, so each
 ``clk_core`` edge above can come one edge later.
@@ -328,16 +339,20 @@ after it, including after the first reset at power-up. A ring reset leaves it as
 a write of ERR_CTRL with bit 1 at 1 clears it, at the edge that carries out the write. A
 write that meets a core reset is dropped, so a clear and a reset at one edge leave the bit
 set, and a clear carried out at the first edge after a reset clears it. A clear that is
-refused, or lost in a ring reset, leaves the bit set, and firmware then only repeats work.
-A read of STATUS does not clear the bit, because that read could itself be refused or lost.
+refused, or lost in a ring reset, leaves the bit as it was, and firmware then at most
+repeats work. A read of STATUS does not clear the bit, because that read could itself be
+refused or lost.
 
 Firmware reads a consistent dump of the active set (its 50 registers, ACTIVE_SETTLE,
-ACTIVE_HEAD_SWITCH and the three groups of 16) as follows. It writes ERR_CTRL with bit 1 at
-1, reads the 50 registers, repeating each refused frame as usual, and then reads STATUS. If
-RESET_SEEN is 1, a core reset came between the clear and the STATUS read and may have torn
-the dump, so firmware repeats the whole sequence. If it is 0, no edge of a core reset came
-between the edge that carried out the clear and the edge that sampled STATUS, and every read
-of the dump was sampled in that interval, so the dump is one set.
+ACTIVE_HEAD_SWITCH and the three groups of 16) as follows. It sends one frame at a time and
+sends the next only once the last has come back served, repeating a refused frame until it
+is. It writes ERR_CTRL with bit 1 at 1, reads the 50 registers and then reads STATUS. If a
+frame of the sequence is lost, or RESET_SEEN reads 1, firmware starts again from the clear,
+because a core reset may have torn the dump. If RESET_SEEN reads 0, no edge of a core reset
+came between the edge that carried out the clear and the edge that sampled STATUS, and every
+read of the dump was sampled in that interval, so the dump is one set, provided no COMMIT was
+written during it. A reset between the clear and the first read, or between the last read
+and STATUS, also makes firmware repeat a dump that was in fact whole.
 
 The copy edge is the first ``clk_core`` edge after the one that carries out the COMMIT write
 at which no decision is running. A decision runs at edges 1 to I + 10 counted from its start
@@ -446,8 +461,11 @@ core reset at one edge                 carried out at the edge before the first 
                                        reset is followed by the reset, which sets the bit
                                        again.
 ERR_CTRL clear against a ring reset    A clear lost in the ring pipeline or not yet carried
-                                       out is not carried out, and the bit stays set. One
-                                       already carried out stays.
+                                       out is not carried out, and the bit is unchanged. One
+                                       already carried out stays, as for any ring write.
+ERR_POP read against a core reset      A held ERR_POP read is sampled at the first edge after
+                                       the reset, when the log is empty, so it returns bit 31
+                                       at 0 and removes nothing, even if it is then refused.
 read of the active set against a       A read sampled before the first edge of the reset
 core reset                             returns the active set, even when its acknowledge
                                        reaches the ring during the reset, because only the
@@ -523,8 +541,8 @@ the extra word follows it, unless that word already carried ``link_tx_last``, in
 the frame simply ends. If ``link_conn_req`` is high and not yet granted, it stays high until
 ``link_conn_ack``, and the frame is then the single extra word. The core side of the ring
 handshake runs on. It acknowledges a write at once and drops it, and from release 1.2 it
-holds a read until the reset ends, so that the ring port, too, completes no read while the
-core is in reset. After the reset the flush handshake below runs before any decision.
+holds a read until the reset ends, so that no read value is sampled in reset. A read
+sampled before the first edge of the reset can still be served during it. After the reset the flush handshake below runs before any decision.
 
 **Link reset alone.** ``link_tx`` and the FIFO's link side reset, and the FIFO is emptied on
 both sides. ``link_conn_req`` and ``link_tx_valid`` fall at the first edge of the reset,

@@ -753,31 +753,39 @@ Held reads and reset indication
 
 Release 1.1 acknowledged a ring read that met a core reset at once and returned 0. Because 0
 is a valid curve value, firmware could take a dump of the active set that a core reset had
-torn for a good one (DR-24). From release 1.2 the ring node holds such a read until the
-reset ends and samples it at the first edge after the reset, so no read returns a value
-sampled in reset. A held read whose acknowledge comes too late for its frame leaves refused
-(served 1, hop 63), and firmware repeats it as it repeats any refused frame. Writes keep
-their release 1.1 outcome: a write that meets a core reset is acknowledged at once, dropped
-and logged with cause 5. The difference is that a write arriving while a read is held finds
-the handshake busy and is refused, so it is neither dropped nor logged, and firmware repeats
-it. The exact outcomes are in the interface specification, sections Register ring,
-Registers, Resets and Where requests meet.
+torn for a good one (design review, DR-24). From release 1.2 the ring node holds such a read
+until the reset ends and samples it at the first edge after the reset, so no read returns a
+value sampled in reset. A held read whose acknowledge comes too late for its frame leaves
+refused (served 1, hop 63, data bytes unchanged), and firmware repeats it as it repeats any
+refused frame.
+
+Writes keep their release 1.1 outcome. A write that meets a core reset is acknowledged at
+once, dropped and counted in the one cause-5 entry of that reset. Refusing it instead would
+need a copy of the core reset in the ring clock domain, two more flops and a change of the
+ring-side state machine, which the spare cells of one group cannot carry in metal. The write
+is not carried out, so the logic in reset is not touched, and the log entry tells firmware to
+repeat it. A write that arrives while a read is held finds the handshake busy and is refused,
+so it is neither dropped nor logged, and firmware repeats it. The exact outcomes are in the
+interface specification, sections Register ring, Registers, Resets and Where requests meet.
 
 The sticky bit RESET_SEEN (STATUS bit 14) tells firmware that a core reset happened. Every
 edge of a core reset sets it, and only a write of ERR_CTRL with bit 1 at 1 clears it. A clear
 on read was not chosen, because a read that is refused or lost in a ring reset would clear
-the bit and lose the indication. A refused or lost write only leaves the bit set, which at
+the bit and lose the indication. A refused or lost write leaves the bit as it was, which at
 worst makes firmware repeat a dump. The ring reset leaves the bit as it is. Firmware takes a
-dump by clearing the bit, reading the 50 active registers and then STATUS, and repeats the
-whole sequence while the bit reads 1.
+dump by clearing the bit, reading the 50 active registers and then STATUS, one frame at a
+time, and repeats the whole sequence while the bit reads 1 (interface specification, section
+Registers).
 
 In the RTL, ``access_done`` in ``ring_node`` gains the term ``~read_held``, with
-``read_held = access & ~bus_write & core_rst``. A held read keeps ``access`` at 1, and the
-holding register is cleared at every edge of the hold, as the release 1.1 RTL already did
-for a read at a reset edge, and loaded at the first edge after the reset. The ring side sees
-the acknowledge only after that load. RESET_SEEN is one new flop, ``u_ring.reset_seen``, and
-STATUS bit 14 reaches the ring through the existing holding-register bit 14, which other
-registers (the seek-table fields) already drive. No ring byte path changes.
+``read_held = access & ~bus_write & core_rst``. ``access`` rises two edges after the
+synchronized request and falls at the edge that samples a read, so a read sampled before the
+reset is never held. A held read keeps ``access`` at 1, and the holding register is cleared at
+every edge of the hold, as the release 1.1 RTL already did for a read at a reset edge, and
+loaded at the first edge after the reset, the edge at which the acknowledge rises.
+RESET_SEEN is one new flop, ``u_ring.reset_seen``, and STATUS bit 14 reaches the ring through
+the existing holding-register bit 14, which other registers (the seek-table fields) already
+drive. No ring byte path changes.
 
 ECO on the release 1.1 layout
 -----------------------------
@@ -786,10 +794,19 @@ The base layers of release 1.1 are frozen, so the change is made in metal and vi
 the spare cells that release 1.1 placed. ``make eco2`` rebuilds the release 1.1 routed
 database from the frozen scripts and the ECO 1 script. It patches the copy of the RTL and
 bench a second time, with ``eco/reset_seen.patch``, and synthesizes it with the same script.
-``eco/spare_check.py`` compares the new netlist with the release 1.1 netlist on 4,096 random
-patterns, and the changed registers must be exactly ``u_ring.access``, ``u_ring.acknowledge``
-and ``u_ring.holding[14]``, with ``u_ring.reset_seen`` as the new one. The ECO script
-(``eco/reset_seen_eco.tcl``) then rewires the routed database:
+``eco/spare_check.py`` then compares the new netlist with the release 1.1 netlist on 4,096
+random patterns. The registers whose next state differs must be exactly ``u_ring.access``,
+``u_ring.acknowledge`` and ``u_ring.holding[14]``, with ``u_ring.reset_seen`` as the only new
+one. This is a mapping aid and no proof. The proof is the sign-off's equiv check of the ECO
+netlist against the resynthesized patched RTL.
+
+``eco/spare_map.py`` maps the change. It finds each net that the fix joins by its function on
+the same random patterns (for example the net that computes
+``~(bus_write & commit_pending & ~core_rst)``), and takes only nets with room for another load
+under the kit's fanout limit of 8 and with no wiring above Metal4. It picks the spare cells by
+place, applies the connections to the layout netlist and compares the result with the
+resynthesized netlist before any layout work. ``eco/reset_seen_eco.tcl`` then makes the same
+connections in the routed database:
 
 ==========================  =============================================================
 Change                      Spare cells and nets
@@ -800,58 +817,65 @@ read held in reset          A ``mux2_1`` selects ``bus_write`` in place of the N
                             the two gates of the ``access`` and ``acknowledge`` next
                             states. The NAND3 output goes on to feed ``bus_read_done``
                             and ``bus_write_done``, which do not change.
-RESET_SEEN next state       Two ``nand2_1`` (the two halves of the ERR_CTRL address
-                            decode, and ``bus_write_done`` with ``bus_data[1]``), one
-                            ``o21ai_1`` with the flop's output, one ``nor2_1`` with
-                            ``core_rst`` and one ``inv_2`` give
-                            ``core_rst | (reset_seen & ~clear)``.
-RESET_SEEN flop             One ``sdfrbpq_1``. Its clock comes from the nearest leaf
-                            buffer, with fewer than eight sinks, of the ``clk_core``
-                            branches that clock the ring node's core-side flops. Its
-                            scan enable comes from the nearest ``scan_en`` buffer, and
-                            it is inserted between the two neighbouring flops of a core
-                            chain that lie closest to it.
-STATUS bit 14               One ``nand3_1`` of the holding load, the STATUS select and
-                            RESET_SEEN, and one ``mux2_1`` that forces holding bit 14 to
-                            1 when the NAND3 is 0. Its other input is the old next-state
+RESET_SEEN next state       A ``nand3_1`` of the write strobe (``bus_write_done``), one
+                            half of the ERR_CTRL address decode and ``bus_data[1]``, an
+                            ``o21ai_1`` of its output, the other decode half inverted
+                            and the flop's output, and a ``nand2_1`` of that with
+                            ``core_rst`` inverted give
+                            ``core_rst | (reset_seen & ~clear)``. The inverted decode
+                            half is an existing net of the decode.
+RESET_SEEN flop             One ``sdfrbpq_1``. Its clock comes from the leaf buffer of
+                            the ``clk_core`` branch that clocks the ring node's
+                            core-side flops, with fewer than eight sinks, nearest a free
+                            spare flop. That branch has no clock gate, so the flop sees
+                            every edge of a core reset. The flop's scan enable comes
+                            from the nearest ``scan_en`` buffer, and it is inserted
+                            between the two neighbouring flops of a shortest core chain
+                            that lie closest to it.
+STATUS bit 14               A ``nand3_1`` of the holding load, the STATUS select (which
+                            holds ``~core_rst``, so it is 0 during a hold) and
+                            RESET_SEEN, and a ``mux2_1`` that forces holding bit 14 to 1
+                            when the NAND3 is 0. Its other input is the old next-state
                             net of the holding flop, and its output is the new one.
 ==========================  =============================================================
 
-The cells of each change come from the spare group nearest the pins they join, so the first
-three changes use group 12 (at 678, 930 um), the flop group 17 beside the clock leaf
-(927, 922 um), and the STATUS bit group 13 (679, 1297 um). The used spares' inputs are
+The cells of each change come from the spare group nearest the pins they join. The first two
+changes use group 12 (at 678, 930 um), the flop comes from group 17 beside its clock leaf
+(927, 922 um), and the STATUS bit uses group 13 (679, 1297 um). The used spares' inputs are
 taken off their group's tie nets. Nothing is added, removed, moved or resized, fill cells
 included. The changed nets are routed again on Metal1 to Metal4 in a scratch session in
-which every other net is held as fixed special wiring (``eco/route_changed.tcl``), and
-their new wiring is spliced into the database (``eco/splice_routes.py``), so every other
-wire stays where it is and Metal5, TopMetal1, TopMetal2 and their vias do not change.
-Antenna repair, if any, is by routing only, and hold or slew repair by spare buffers or
-wire only. The sign-off's equiv check proves the ECO netlist equal to the resynthesized
-patched RTL, and ``eco/spare_check.py`` compares the two by random patterns before that.
+which every other net is held as fixed special wiring (``eco/route_changed.tcl``), and their
+new wiring is spliced into the database (``eco/splice_routes.py``), so every other wire stays
+where it is and Metal5, TopMetal1, TopMetal2 and their vias do not change. Antenna repair, if
+any, is by routing only, and hold or slew repair by spare buffers or wire only.
 
 Cost estimate
 ^^^^^^^^^^^^^
 
 This estimate was written before the first layout run of the ECO and is not raised after
-it. A figure that a run misses stays as a listed miss.
+it. A figure that a run misses stays as a listed miss. The first version of the estimate
+(9 spare cells, 26 nets) carried a RESET_SEEN next state whose gates did not give its function
+(DR-34). It was corrected, and lowered, before any layout run.
 
 ===============================  ==============================================================
 Item                             Estimate
 ===============================  ==============================================================
-spare cells used                 9: group 12 one ``mux2_1``, two ``nand2_1``, one ``o21ai_1``,
-                                 one ``nor2_1``, one ``inv_2``; group 13 one ``nand3_1``, one
-                                 ``mux2_1``; group 17 one ``sdfrbpq_1``
+spare cells used                 7: group 12 one ``mux2_1``, one ``nand3_1``, one ``o21ai_1``,
+                                 one ``nand2_1``; group 13 one ``nand3_1``, one ``mux2_1``;
+                                 group 17 one ``sdfrbpq_1``
 cells added, removed, moved,     0
 resized
-existing nets connected again    17: the NAND3 output, ``bus_write`` and ``core_rst`` buffer
-                                 outputs, the two ERR_CTRL decode nets, the write strobe,
-                                 ``bus_data[1]``, the holding load, the STATUS select, the old
-                                 holding bit 14 next state, one clock leaf, one ``scan_en``
-                                 leaf, the chain net that the flop cuts, and the tie-low nets
-                                 of groups 12, 13 and 17 and the tie-high net of group 13
-new nets                         9: the outputs of the nine spare cells
-nets routed again                26 as listed, bounded at 30 in the sign-off configuration for
-                                 a different tap or chain cut than the queries now give
+existing nets connected again    18: the hold NAND3 output, ``bus_write``, ``core_rst`` (at the
+                                 multiplexer), the write strobe, the two decode halves,
+                                 ``bus_data[1]``, ``core_rst`` inverted, the holding load, the
+                                 STATUS select, the old holding bit 14 next state, one clock
+                                 leaf, one ``scan_en`` leaf, the chain net that the flop cuts,
+                                 and the tie-low nets of groups 12, 13 and 17 with the tie-high
+                                 net of group 13, less the taps that one net serves twice
+new nets                         7: the outputs of the seven spare cells
+nets routed again                26 at most as listed, bounded at 30 in the sign-off
+                                 configuration for a different tap or chain cut than the
+                                 queries now give
 layers changed                   Metal1 to Metal4 and Via1 to Via3; Metal5, TopMetal1,
                                  TopMetal2, Via4, TopVia1 and TopVia2 unchanged
 setup, slow corner               at least +0.1 ns (release 1.1: +0.139 ns)
