@@ -834,12 +834,18 @@ RESET_SEEN flop             One ``sdfrbpq_1``. Its clock comes from the leaf buf
                             that lie closest to it.
 STATUS bit 14               A ``nand3_1`` of the holding load, the STATUS select (which
                             holds ``~core_rst``, so it is 0 during a hold) and
-                            RESET_SEEN, and a ``mux2_1`` that forces holding bit 14 to 1
-                            when the NAND3 is 0. Its other input is the old next-state
-                            net of the holding flop, and its output is the new one.
+                            RESET_SEEN, and a ``mux2_1``. The holding flop's next state
+                            is an O21AI whose B1 input carries the read path, the
+                            block's worst setup path, and whose OR inputs are
+                            ``~holding[14]`` and the load. The multiplexer, selected by
+                            the load, feeds both OR inputs with ``~holding[14]`` or the
+                            NAND3, so a STATUS read with RESET_SEEN at 1 loads a 1 and
+                            the read path gains no stage.
 ==========================  =============================================================
 
-The cells of each change come from the spare group nearest the pins they join. The first two
+The cells of each change come from the spare group nearest the pins they join. A spare whose
+pins the held wiring shuts in is left out (``ECO2_AVOID`` in the Makefile), because the
+router can reach no pin under another net's fixed metal. The first two
 changes use group 12 (at 678, 930 um), the flop comes from group 17 beside its clock leaf
 (927, 922 um), and the STATUS bit uses group 13 (679, 1297 um). The used spares' inputs are
 taken off their group's tie nets. Nothing is added, removed, moved or resized, fill cells

@@ -104,14 +104,21 @@ class Layout:
                 if self.design.driver[net][0] != 'PORT' and not net.startswith('spare_')
                 and self.design.net_value(net) == value]
 
+    def span(self, net):
+        """Half perimeter of a net's pins: what its routing again can disturb."""
+        names = [self.design.driver[net][0]] + [name for name, _ in self.loads(net)]
+        points = [self.places[name] for name in names if name in self.places]
+        return max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+
     def tap(self, value, near, what, extra=1):
-        """Net of this value, with room for more loads, whose driver lies nearest."""
+        """Net of this value, with room for more loads, nearest the spare once its own span is
+        counted, because the whole net is routed again."""
         candidates = []
         for net in self.taps(value):
             count = len(self.loads(net)) + self.added_loads.get(net, 0) + extra
             if count <= MAX_FANOUT and self.low(net):
                 x, y = self.place_of_net(net)
-                candidates.append((abs(x - near[0]) + abs(y - near[1]), net))
+                candidates.append((abs(x - near[0]) + abs(y - near[1]) + self.span(net), net))
         if not candidates:
             sys.exit(f'spare_map: no net computes {what} with room for {extra} more loads')
         net = min(candidates)[1]
@@ -335,16 +342,14 @@ def main():
     group = layout.nearest_group(near)
     clear_nand, keep_gate, seen_nand = layout.group_spares(
         group, ['sg13g2_nand3_1', 'sg13g2_o21ai_1', 'sg13g2_nand2_1'])
-    for net in factors:
-        layout.added_loads[net] = layout.added_loads.get(net, 0) + 1
-        if len(layout.loads(net)) + layout.added_loads[net] > MAX_FANOUT:
-            sys.exit(f'spare_map: {net} has no room for another load')
     # The clear is the AND of the strobe, both decode halves and bus_data[1]: three go into the
     # NAND3, and the fourth joins the O21AI inverted, from the first factor that has such a net.
-    factor_values = [(strobe[0], write_strobe), (decode[0], layout.design.net_value(decode[0])),
-                     (decode[1], layout.design.net_value(decode[1])), (None, bus_data_1)]
+    factor_values = [('the write strobe', write_strobe),
+                     ('an ERR_CTRL decode half', layout.design.net_value(decode[0])),
+                     ('an ERR_CTRL decode half', layout.design.net_value(decode[1])),
+                     ('bus_data[1]', bus_data_1)]
     inverted = None
-    for index, (net, value) in enumerate(reversed(factor_values)):
+    for index, (_, value) in enumerate(reversed(factor_values)):
         index = len(factor_values) - 1 - index
         candidates = [tap for tap in layout.taps(~value & MASK)
                       if layout.low(tap) and len(layout.loads(tap)) < MAX_FANOUT]
@@ -354,11 +359,12 @@ def main():
     if inverted is None:
         sys.exit('spare_map: no factor of the clear has an inverted net to tap')
     others = [entry for index, entry in enumerate(factor_values) if index != inverted]
-    for pin, (net, value) in zip(['A', 'B', 'C'], others):
-        connect(clear_nand, pin, net if net is not None else layout.tap(value, layout.places[clear_nand], 'bus_data[1]'))
+    for pin, (what, value) in zip(['A', 'B', 'C'], others):
+        connect(clear_nand, pin, layout.tap(value, layout.places[clear_nand], what))
     connect(clear_nand, 'Y', 'eco2_clear_n')
     connect(keep_gate, 'A1', 'eco2_clear_n')
-    connect(keep_gate, 'A2', layout.tap(~factor_values[inverted][1] & MASK, layout.places[keep_gate], 'an inverted factor of the clear'))
+    connect(keep_gate, 'A2', layout.tap(~factor_values[inverted][1] & MASK, layout.places[keep_gate],
+                                        factor_values[inverted][0] + ' inverted'))
     connect(keep_gate, 'B1', 'eco2_reset_seen')
     connect(keep_gate, 'Y', 'eco2_seen_kept_n')
     connect(seen_nand, 'A', 'eco2_seen_kept_n')
