@@ -417,6 +417,7 @@ CHECK_LOGS := $(LOGS)
 FLOORPLAN_DEF ?= $(CI_DIR)/$(DESIGN)_placed.def
 FLOORPLAN_DONE ?= ci-flow
 UTILIZATION_ALLOWANCE := 0.0
+CHAIN_ALLOWANCE := 0
 else ifeq ($(LAYOUT),$(ECO))
 CHECK_RESULTS := $(ECO_RESULTS)
 CHECK_DONE := $(STAMPS)/eco-gds.done
@@ -430,6 +431,7 @@ FLOORPLAN_DEF ?= $(ECO_RESULTS)/6_final.def
 FLOORPLAN_DONE := $(STAMPS)/eco-gds.done
 # The ECO adds its cells to the frozen outline: about 0.5 points
 UTILIZATION_ALLOWANCE := 1.0
+CHAIN_ALLOWANCE := 0
 else ifeq ($(LAYOUT),$(ECO2))
 CHECK_RESULTS := $(ECO2_RESULTS)
 CHECK_DONE := $(STAMPS)/eco2-gds.done
@@ -442,6 +444,8 @@ CHECK_LOGS := $(ECO2_LOGS)
 FLOORPLAN_DEF ?= $(ECO2_RESULTS)/6_final.def
 FLOORPLAN_DONE := $(STAMPS)/eco2-gds.done
 UTILIZATION_ALLOWANCE := 1.0
+# RESET_SEEN's spare flop joins a core chain: 5,419 core flops give 904 at most
+CHAIN_ALLOWANCE := 1
 else
 $(error LAYOUT is base, $(ECO) or $(ECO2))
 endif
@@ -477,7 +481,7 @@ early: ci-flow
 # placed and stitched design, sign-off the final one
 floorplan-check: $(FLOORPLAN_DONE)
 	@mkdir -p $(CHECK_OUT)
-	DEF_FILE=$(FLOORPLAN_DEF) UTILIZATION_ALLOWANCE=$(UTILIZATION_ALLOWANCE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	DEF_FILE=$(FLOORPLAN_DEF) UTILIZATION_ALLOWANCE=$(UTILIZATION_ALLOWANCE) CHAIN_ALLOWANCE=$(CHAIN_ALLOWANCE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/floorplan_check.log
 floorplan-check-final: $(CHECK_DONE)
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_RESULTS)/6_final.def FLOORPLAN_DONE=$(CHECK_DONE)

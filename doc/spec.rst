@@ -348,7 +348,8 @@ flops, one the link flops and one the ring flops. The core chains are balanced t
 flop, which gives 5,418 / 6 = 903 flops each, and that is the target that the floorplan and
 scan check holds (at most 903 flops a chain, the six core chains within one flop of each
 other). The earlier estimate of about 800 came from the planned flop count before the lanes
-were sized.
+were sized. Release 1.2 puts RESET_SEEN on a spare flop in chain 5, so its core has 5,419
+flops and the target becomes 904 for that release (one chain of 904 and five of 903).
 
 =====  ========  ================  ==========
 Chain  Clock     Flops at LANES 3  Shifted by

@@ -22,6 +22,8 @@ set supply_layer TopMetal1
 set chain_count 8
 set core_chain_count 6
 set chain_limit 903
+# A metal-only ECO that uses spare flops adds them to the shortest core chains
+set chain_allowance [expr {[info exists ::env(CHAIN_ALLOWANCE)] ? $::env(CHAIN_ALLOWANCE) : 0}]
 set pin_edges {
     west  {cmd_* ring_* clk_ring rst_ring_n}
     south {servo_* disp_* fmt_* scan_* test_mode clk_core clk_scan rst_core_n}
@@ -482,7 +484,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {[llength $domain_list] != 1 || "none" in $domain_list} {
         lappend bad_chains "chain $index spans [join $domain_list {, }]"
     }
-    if {$length == 0 || $length > $chain_limit} {
+    if {$length == 0 || $length > $chain_limit + $chain_allowance} {
         lappend bad_chains "chain $index has $length flops"
     }
     if {$length && [first_stage [lindex $flops end]]} {
@@ -503,7 +505,7 @@ if {[llength $core_lengths] == $core_chain_count} {
     }
 }
 report scan_chains [expr {![llength $bad_chains]}] \
-    [expr {[llength $bad_chains] ? [join $bad_chains {; }] : "$chain_count chains, single-domain, at most $chain_limit flops, core chains within one flop ([join $chain_reports {, }])"}]
+    [expr {[llength $bad_chains] ? [join $bad_chains {; }] : "$chain_count chains, single-domain, at most [expr {$chain_limit + $chain_allowance}] flops, core chains within one flop ([join $chain_reports {, }])"}]
 report scan_synchronizers [expr {![llength $synchronizer_ends]}] \
     [expr {[llength $synchronizer_ends] ? [join $synchronizer_ends {; }] : "no chain ends on a synchronizer's first stage"}]
 
