@@ -697,8 +697,10 @@ path is mostly wire, which sign-off extracts about 12% slower at the slow corner
 Cost
 ^^^^
 
-The estimate below bounds the ECO in its sign-off configuration. It comes from the trial
-runs of the ECO script in run eco1-readback, which gave the figures on the right.
+The bounds below hold the ECO in its sign-off configuration, but they are no estimate. The
+first estimate (at most 2,600 cells added, 900 removed and 4,500 nets routed again) was missed
+by trial 9 of run eco1-readback, and the bounds were then set from that trial's figures,
+which stand on the right.
 
 ===============================  =======================  ====================================
 Item                             Bound                    Trial, run eco1-readback
