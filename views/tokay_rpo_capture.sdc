@@ -14,15 +14,15 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.566 clk_link 1.388 clk_ring 0.364 clk_scan 1.411}
+        array set early_arrival {clk_core 1.566 clk_link 1.388 clk_ring 0.365 clk_scan 1.411}
         array set late_arrival {clk_core 1.731 clk_link 1.534 clk_ring 0.403 clk_scan 1.560}
     }
     typ {
         array set early_arrival {clk_core 0.978 clk_link 0.875 clk_ring 0.230 clk_scan 0.877}
-        array set late_arrival {clk_core 1.080 clk_link 0.967 clk_ring 0.254 clk_scan 0.970}
+        array set late_arrival {clk_core 1.081 clk_link 0.967 clk_ring 0.255 clk_scan 0.970}
     }
     fast {
-        array set early_arrival {clk_core 0.642 clk_link 0.590 clk_ring 0.155 clk_scan 0.582}
+        array set early_arrival {clk_core 0.642 clk_link 0.590 clk_ring 0.156 clk_scan 0.582}
         array set late_arrival {clk_core 0.710 clk_link 0.652 clk_ring 0.172 clk_scan 0.643}
     }
     default {

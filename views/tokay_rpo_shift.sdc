@@ -14,15 +14,15 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.488 clk_link 1.401 clk_ring 0.364 clk_scan 1.411}
+        array set early_arrival {clk_core 1.488 clk_link 1.401 clk_ring 0.365 clk_scan 1.411}
         array set late_arrival {clk_core 1.645 clk_link 1.549 clk_ring 0.403 clk_scan 1.559}
     }
     typ {
         array set early_arrival {clk_core 0.926 clk_link 0.879 clk_ring 0.230 clk_scan 0.878}
-        array set late_arrival {clk_core 1.023 clk_link 0.972 clk_ring 0.254 clk_scan 0.970}
+        array set late_arrival {clk_core 1.023 clk_link 0.972 clk_ring 0.255 clk_scan 0.970}
     }
     fast {
-        array set early_arrival {clk_core 0.620 clk_link 0.590 clk_ring 0.155 clk_scan 0.575}
+        array set early_arrival {clk_core 0.620 clk_link 0.590 clk_ring 0.156 clk_scan 0.575}
         array set late_arrival {clk_core 0.685 clk_link 0.652 clk_ring 0.172 clk_scan 0.636}
     }
     default {
