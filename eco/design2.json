@@ -84,7 +84,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=decision +seed=2",
+      "+test=held_reads,decision +seed=2",
       "+test=ordering +seed=3",
       "+test=curve,readback +seed=4",
       "+test=sectors,test_mode +seed=5",
@@ -94,8 +94,7 @@
       "+test=reset_sweep +seed=9",
       "+test=reset_random +seed=10",
       "+test=segments +seed=11",
-      "+test=queue +seed=12",
-      "+test=held_reads +seed=13"
+      "+test=queue +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
