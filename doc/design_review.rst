@@ -332,7 +332,7 @@ specification alone. The reviewer worked a read at each edge from five before to
 core reset of the minimum length, a late acknowledge after a refusal and the next frame, the
 clear and a core reset at one edge, a ring reset with a clear in flight, and a dump torn at
 each of its reads. Cases that the specification already gave exactly and correctly are not
-listed. Bench run held_reads is the release 1.2 run of eco/design2.json.
+listed. Bench run held_reads,decision is the release 1.2 run of eco/design2.json.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ listed. Bench run held_reads is the release 1.2 run of eco/design2.json.
      - The rule was right and is now derived in section Register ring: the first
        synchronizer flop catches the acknowledge at ring edge 5, the second shows it at
        ring edge 6, and the control byte leaves at ring edge 7.
-     - bench run held_reads, every core edge around a reset of the minimum length, served
+     - bench run held_reads,decision, every core edge around a reset of the minimum length, served
        and refused outcomes predicted from the port edges
    * - DR-33
      - high
@@ -380,26 +380,29 @@ listed. Bench run held_reads is the release 1.2 run of eco/design2.json.
        reads sent before it had returned the old set, and STATUS then read 0.
      - The rule now sends one frame at a time, each only once the last came back served,
        and starts again from the clear when a frame is lost.
-     - bench run held_reads, dump torn at each of its 50 reads
+     - bench run held_reads,decision, dump torn at each of its 50 reads
    * - DR-36
      - medium
      - It was not said when ``access`` falls, so a read sampled before the reset could look
        held and return 0.
      - The specification now says that ``access`` falls at the edge that samples a read.
-     - bench run held_reads, reads sampled before the first reset edge
+     - bench run held_reads,decision, reads sampled before the first reset edge
    * - DR-37
      - medium
      - "Until its handshake has completed" gave no edge at which the node takes frames
        again after a held read.
      - Section Register ring now gives it: a frame whose ring edge 2 comes at least six
-       ring edges after the held sample edge is taken.
-     - bench run held_reads, frames after a held read
+       ring edges after the held sample edge is taken. That bound is derived from the RTL.
+       The bench checks only that frames before the held sample edge are refused and that
+       a later served frame carries its own value (refused up to L + 22, served from L + 25
+       in the sweep).
+     - bench run held_reads,decision, frames after a held read
    * - DR-38
      - medium
      - A refused or lost clear was said to leave the bit "set", where it leaves it as it
        was, and the coincident edge with a ring reset was not given.
      - Reworded, and the clear follows the rule of any ring write against a ring reset.
-     - bench run held_reads, clear lost in a ring reset
+     - bench run held_reads,decision, clear lost in a ring reset
    * - DR-39
      - medium
      - If the RESET_SEEN flop's clock leaf were behind a clock gate, a reset edge could be
@@ -420,7 +423,7 @@ listed. Bench run held_reads is the release 1.2 run of eco/design2.json.
      - A held ERR_POP read that is then refused could seem to remove an entry.
      - Now in Where requests meet: it is sampled after the reset with the log empty, so it
        removes nothing.
-     - bench run held_reads
+     - bench run held_reads,decision
    * - DR-42
      - low
      - The STATUS bit's multiplexer seemed to force holding bit 14 during a hold.

@@ -17,6 +17,39 @@ every release 1.0 cell are unchanged, and the abstract (LEF) is the same file. T
 models and the mode SDC files are release 1.1's and must replace release 1.0's (section
 Hand-off views). The figures below are release 1.1's unless they name release 1.0.
 
+Release 1.2 is release 1.1 with one metal-only ECO. A ring read that meets a core reset is
+now held until the reset ends, and the new status bit RESET_SEEN shows that a core reset
+happened (section Release 1.2). Seven spare cells of release 1.1 carry it. Every cell, the
+outline and the pins are unchanged, and so is every wire on Metal5, TopMetal1 and TopMetal2.
+
+
+Release 1.2
+===========
+
+=================  ==================================================================
+Item               Change from release 1.1
+=================  ==================================================================
+STATUS (0x01)      bit 14 is RESET_SEEN, set by every core reset, 1 after power-up
+ERR_CTRL (0x07)    bit 1 at 1 clears RESET_SEEN; bit 0 still clears the overflow bit
+ring read in a     held until the reset ends and sampled after it, then served or
+core reset         refused (served 1, hop 63), never answered with a value in reset
+ring write in a    unchanged: acknowledged, dropped, logged with cause 5, unless it
+core reset         arrives behind a held read, when it is refused
+masks              Metal1 to Metal4 and Via1 to Via3 change (24 nets routed again);
+                   every base layer, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
+                   TopVia2 are release 1.1's
+scan               chain 5 has 904 flops (RESET_SEEN), the other core chains 903
+views              LEF with the same pins and shapes in another order; timing models
+                   and mode SDC files from the release 1.2 layout
+=================  ==================================================================
+
+Firmware that dumps the active set sends one frame at a time, each only after the last came
+back served, and repeats refused frames. It writes ERR_CTRL with bit 1 at 1, reads the 50
+registers, then reads STATUS. If a frame was lost or RESET_SEEN reads 1, it starts again from
+the clear. A dump with RESET_SEEN at 0 is one set, provided no COMMIT was written during it.
+The exact rules are in the interface specification, sections Registers and Where requests
+meet.
+
 
 Clocks
 ======
@@ -215,15 +248,17 @@ There are eight chains, balanced so that a pattern shifts for as long as the lon
 =====  ========  =====  ======================  ==================
 Chain  Domain    Flops  Shift clock             scan_in, scan_out
 =====  ========  =====  ======================  ==================
-0-5    clk_core  903    clk_scan, through the   bits 0 to 5
+0-4    clk_core  903    clk_scan, through the   bits 0 to 4
                         core controller
+5      clk_core  904    the same                bit 5
 6      clk_link  409    clk_scan, through the   bit 6
                         link controller
 7      clk_ring  111    clk_ring from the       bit 7
                         tester
 =====  ========  =====  ======================  ==================
 
-At 25 MHz one load takes 903 x 40 ns = 36.12 us, and a pattern about 36.24 us with its
+In release 1.2 chain 5 holds the RESET_SEEN flop as well (903 before). At 25 MHz one load
+takes 904 x 40 ns = 36.16 us, and a pattern about 36.28 us with its
 capture window, since each unload overlaps the next load. ``clk_ring`` must be pulsed in step
 with ``clk_scan`` while chain 7 shifts.
 
@@ -260,10 +295,10 @@ rst_ring_n  200 ns       nothing
 After every core reset, including the first one, ``fmt_flush_req`` stays 1 until the
 formatter has cancelled every command it holds and answered with ``fmt_flush_ack``. The
 formatter must lower ``fmt_flush_ack`` within 100 ns after ``fmt_flush_req`` falls. Firmware
-must load the seek curve and TICK_PERIOD again after a core reset. A ring access that meets
-a core reset is acknowledged without effect, so a read of the active set during a core
-reset returns 0, like the whole set after it. Firmware that resets the core during a dump
-of the active set must discard that dump.
+must load the seek curve and TICK_PERIOD again after a core reset. From release 1.2 a ring
+read that meets a core reset is held and sampled after it, and RESET_SEEN shows the reset,
+so firmware detects a dump of the active set that a core reset tore (section Release 1.2).
+A write that meets a core reset is still dropped and logged with cause 5.
 
 
 Integrator's checklist

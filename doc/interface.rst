@@ -282,6 +282,25 @@ holds for a read sampled up to the 13th ``clk_core`` edge after ring edge 2, fai
 15th on, and depends on the phase of the two clocks at the 14th. A normal read, sampled at
 the fourth edge, meets it with about nine core periods to spare.
 
+For a core reset of the minimum length (100 ns, twelve reset edges F to L = F + 11 in
+simulation, with ``clk_core`` at 8.695 ns and ``clk_ring`` at 40 ns) the outcome of a read by
+its sample edge s is as follows. The row at F + 2 is the 14th edge after ring edge 2, where
+the phase decides.
+
+==================  ====================================  ===================================
+Sample edge s       Outcome, ring idle                    Outcome, command traffic running
+==================  ====================================  ===================================
+before F            served, value before the reset        the same
+F, F + 1            refused                               refused
+F + 2               refused (ring edge 5 at L)            served at L + 1 (ring edge 5 after
+                                                          L + 1)
+F + 3 to L          served, sampled at L + 1              served, sampled at L + 1
+after L             served, value after the reset         the same
+==================  ====================================  ===================================
+
+A read served at L + 1 returns the values after the reset, for example STATUS 0x0000_5000
+(RESET_SEEN and the flush request), TICK_PERIOD 234 and 0 for every seek register.
+
 After a held read the handshake is busy until the ring side sees the acknowledge fall. The
 request falls at the third ring edge after the sample edge, the acknowledge at the third
 core edge after that, and the ring side sees it low two ring edges later. A frame whose ring
@@ -340,7 +359,8 @@ a write of ERR_CTRL with bit 1 at 1 clears it, at the edge that carries out the 
 write that meets a core reset is dropped, so a clear and a reset at one edge leave the bit
 set, and a clear carried out at the first edge after a reset clears it. A clear that is
 refused, or lost in a ring reset, leaves the bit as it was, and firmware then at most
-repeats work. A read of STATUS does not clear the bit, because that read could itself be
+repeats work. Scan shifting loads the bit like any flop, and the core reset after a test sets it. A read
+of STATUS does not clear the bit, because that read could itself be
 refused or lost.
 
 Firmware reads a consistent dump of the active set (its 50 registers, ACTIVE_SETTLE,
@@ -473,7 +493,8 @@ core reset                             returns the active set, even when its ack
                                        side of the handshake. A read that meets the reset is
                                        held as above, and one sampled after the reset
                                        returns 0 until the next COMMIT. A dump torn by the
-                                       reset is shown by RESET_SEEN (section Registers). In simulation the first edge of the reset is
+                                       reset is shown by RESET_SEEN (section Registers).
+                                       In simulation the first edge of the reset is
                                        the third rising ``clk_core`` edge after
                                        ``rst_core_n`` falls, and the last is the second after
                                        it rises. Both seek sets are cleared at every edge of

@@ -790,6 +790,15 @@ RESET_SEEN is one new flop, ``u_ring.reset_seen``, and STATUS bit 14 reaches the
 the existing holding-register bit 14, which other registers (the seek-table fields) already
 drive. No ring byte path changes.
 
+The bench run ``held_reads,decision`` sweeps a read over every core edge from six before to
+seven after a core reset of the minimum length, idle and with command traffic, and predicts
+each outcome (served before, held and served, held and refused, served after) from the port
+edges. It repeats refused reads as firmware does, sends frames during a 3.2 us reset and
+after late acknowledges, moves the ERR_CTRL clear over both reset edges and against a ring
+reset, and tears a dump at each of its 50 reads. Every torn dump was detected and none of 52
+clean dumps was reported torn. Runs ``ring_reset`` and ``curve,readback`` expect the new read
+outcomes exactly.
+
 ECO on the release 1.1 layout
 -----------------------------
 
