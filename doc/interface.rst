@@ -459,7 +459,7 @@ copy edge                              same edge, so the read returns the old se
                                        ring this cannot occur either.
 read of the active set after the       It returns the new set. Every read served after the
 COMMIT copy                            COMMIT frame is sampled after the copy edge.
-ring write against a core reset       It is acknowledged without effect and dropped. One
+ring write against a core reset        It is acknowledged without effect and dropped. One
                                        entry with cause 5 is logged after the reset ends,
                                        with the address of the last write dropped during that
                                        reset as its tag.
