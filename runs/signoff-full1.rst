@@ -36,21 +36,21 @@ stream 28.752 M words/s.
 The mutants that survived are listed below. None was set aside for a reason that applies,
 and no RTL changes for them: each gets a better test.
 
-======  ======================================================================================
-Number  Change
-======  ======================================================================================
-0       ``reg_addr[7]`` stuck at 0 in the SEG_START decode (a write above 0x80 aliases)
-2, 28   the discard mask of a link reset includes delivered entries
-5       the tracker takes ``servo_head`` on every cycle
-14      ``best_valid`` stuck at 1 in the cross-lane minimum
-20      a controller's scan-clock input stuck at 1 (test mode only)
-23      ``q_fmt_valid`` ignores whether the formatter entry is used
-26      one bit of lane 2's segment compare inverted
-29      the commit copy writes one segment start to the wrong index
-91      the descriptor queue reads as full on a pointer match
-92      the log search ignores whether an entry is used
-93      the capture field shifts in capture instead of shift
-98, 106 reset values of the active seek set
-109     the delivery search skips half of the queue
-110     the gate opens in the wrong states of the capture sequence
-======  ======================================================================================
+=======  =====================================================================================
+Number   Change
+=======  =====================================================================================
+0        ``reg_addr[7]`` stuck at 0 in the SEG_START decode (a write above 0x80 aliases)
+2, 28    the discard mask of a link reset includes delivered entries
+5        the tracker takes ``servo_head`` on every cycle
+14       ``best_valid`` stuck at 1 in the cross-lane minimum
+20       a controller's scan-clock input stuck at 1 (test mode only)
+23       ``q_fmt_valid`` ignores whether the formatter entry is used
+26       one bit of lane 2's segment compare inverted
+29       the commit copy writes one segment start to the wrong index
+91       the descriptor queue reads as full on a pointer match
+92       the log search ignores whether an entry is used
+93       the capture field shifts in capture instead of shift
+98, 106  reset values of the active seek set
+109      the delivery search skips half of the queue
+110      the gate opens in the wrong states of the capture sequence
+=======  =====================================================================================
