@@ -68,5 +68,9 @@ carries the strobe (``net16178``, an inverter output with seven loads), the stro
 the read path kept its wiring, and setup came back to +0.118 ns. The sign-off counted 25
 nets routed again in trial 2 and 24 from trial 3 on, against the estimate of 26.
 
-Not run in these trials: DRC and LVS, power and drop, and the bench on the patched design,
-which the release run covers.
+A whole sign-off of trial 4 (``make signoff-run LAYOUT=eco2`` at commit 5acf2cd)
+passed 30 checks, DRC, LVS, power, drop, coverage and mutants among them. It failed gatesim,
+whose scan test still expected 903 flops in chain 5 (``scan chain 5 gave its first zero after
+904 shifts, expected 903``), and record, because runs/signoff.csv had no row for the new
+configuration yet. The bench patch now expects 904 there. The mutants of the patched design
+left the same four survivors as release 1.1 (14, 23, 92 and 109).
