@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
-.PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench
+.PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench eco2-picture
 .PHONY: bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
@@ -339,6 +339,14 @@ $(STAMPS)/eco2-gds.done: $(STAMPS)/eco2-gds.key
 		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
 		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(ECO2_LOGS)/6_port_check.log
 	cp $< $@
+
+# ECO 2's nets and used spare cells over the whole die and over the ECO's area
+eco2-picture: $(STAMPS)/eco2-gds.done
+	@mkdir -p $(BUILD)/$(ECO2)
+	python3 eco/nets_picture.py --def $(ECO2_RESULTS)/6_final.def --nets $(ECO2_DIR)/nets.txt \
+		--spares $$(sed -n 's/^set eco_spares {\(.*\)}/\1/p' $(ECO2_DIR)/edits.tcl) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+		--out $(BUILD)/$(ECO2)/eco_nets.png
 
 # Restart one stage: make redo-place
 redo-%:
