@@ -40,8 +40,13 @@ masks              Metal1 to Metal4 and Via1 to Via3 change (24 nets routed agai
                    TopVia2 are release 1.1's
 scan               chain 5 has 904 flops (RESET_SEEN), the other core chains 903
 views              LEF with the same pins and shapes in another order; timing models
-                   and mode SDC files from the release 1.2 layout
+                   and mode SDC files from the release 1.2 layout (clock arrivals
+                   within 1 ps of release 1.1's, model check within 20.1 ps)
+timing             worst setup +0.118 ns (release 1.1 +0.139 ns), hold +0.108 ns
+drop               sign-off 0.80 mV (0.067%), own script 4.81 mV (0.40%)
 =================  ==================================================================
+
+The other figures in these notes are release 1.1's, which release 1.2 repeats.
 
 Firmware that dumps the active set sends one frame at a time, each only after the last came
 back served, and repeats refused frames. It writes ERR_CTRL with bit 1 at 1, reads the 50
