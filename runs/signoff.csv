@@ -35,3 +35,21 @@ tokay_rpo_eco1,setup_slack_ns,0.139062
 tokay_rpo_eco1,synth_cells,33124
 tokay_rpo_eco1,timed_endpoints,39509
 tokay_rpo_eco1,wire_length_um,2.95906e+06
+tokay_rpo_eco2,bench_decision_cycles,21
+tokay_rpo_eco2,bench_lanes,3
+tokay_rpo_eco2,bench_stream_mwords_per_s,28.752
+tokay_rpo_eco2,cell_area_um2,734999
+tokay_rpo_eco2,core_area_um2,3.26185e+06
+tokay_rpo_eco2,decision_excess_cycles,0.333333
+tokay_rpo_eco2,die_area_um2,3.45023e+06
+tokay_rpo_eco2,excepted_endpoints,13278
+tokay_rpo_eco2,exceptions,31
+tokay_rpo_eco2,hold_slack_ns,0.107708
+tokay_rpo_eco2,max_delays_ns,6
+tokay_rpo_eco2,multicycles,7
+tokay_rpo_eco2,period_ns,8.695
+tokay_rpo_eco2,power_mw,38.0468
+tokay_rpo_eco2,setup_slack_ns,0.117637
+tokay_rpo_eco2,synth_cells,33128
+tokay_rpo_eco2,timed_endpoints,39515
+tokay_rpo_eco2,wire_length_um,2.96217e+06
