@@ -43,7 +43,7 @@ views              LEF with the same pins and shapes in another order; timing mo
                    and mode SDC files from the release 1.2 layout (clock arrivals
                    within 1 ps of release 1.1's, model check within 20.1 ps)
 timing             worst setup +0.118 ns (release 1.1 +0.139 ns), hold +0.108 ns
-drop               sign-off 0.80 mV (0.067%), own script 4.81 mV (0.40%)
+drop               sign-off 0.80 mV (0.067%), own script 4.97 mV (0.41%, VDD; VSS 4.81 mV)
 =================  ==================================================================
 
 The other figures in these notes are release 1.1's, which release 1.2 repeats.

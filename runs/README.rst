@@ -5,7 +5,7 @@ Each run below decided something about the layout flow. Timing is the flow's own
 (flow constraints, slow corner for setup, both corners for hold), not sign-off.
 A dash means that the run did not reach the stage where the figure is taken. The rows
 lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure, release-1.0,
-eco1-readback, release-1.0.1, release-1.1 and eco2-reset-seen are synthesis and sign-off runs. Their timing is
+eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen and release-1.2 are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 ======================  =============  ========  ========  =========  =====================  ===  ======================
@@ -35,6 +35,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `release-1.0.1`_        sign-off       +0.516    0         +0.108     \-                     0    32,429 cells, 56.7 %
 `release-1.1`_          sign-off       +0.139    0         +0.108     \-                     0    33,124 cells, 57.6 %
 `eco2-reset-seen`_      sign-off       +0.118    0         +0.108     \-                     0    7 spare cells, 24 nets
+`release-1.2`_          sign-off       +0.118    0         +0.108     \-                     0    33,128 cells, 57.6 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -61,3 +62,4 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _release-1.0.1: release-1.0.1.rst
 .. _release-1.1: release-1.1.rst
 .. _eco2-reset-seen: eco2-reset-seen.rst
+.. _release-1.2: release-1.2.rst
