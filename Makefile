@@ -53,6 +53,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
 .PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench eco2-picture
+.PHONY: compact compact-views compact-trial compact-source compact-synth compact-floorplan compact-globalplace compact-place compact-cts compact-globalroute compact-route compact-repair
 .PHONY: bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
@@ -70,7 +71,7 @@ ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop o
 # Stage keys: a stage runs again only when the content of its inputs changes. Only the
 # digests count, so a copy of the project and its build in another folder redoes nothing.
 define stage_key
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(dir $@)
 	@{ sha256sum $(1) /dev/null | cut -d" " -f1; echo "$(2)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -348,6 +349,128 @@ eco2-picture: $(STAMPS)/eco2-gds.done
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 		--out $(BUILD)/$(ECO2)/eco_nets.png
 
+# Release 2.0, the compact derivative: release 1.2's function laid out again
+# Both patches are applied to a copy of the frozen sources, the copy is synthesized afresh,
+# and the flow runs as its own variant in its own build folder, with its own outline,
+# floorplan and spare-cell groups (flow/compact). Every other script is the block's.
+COMPACT := compact
+COMPACT_PATCHES := $(ECO_PATCH) $(ECO2_PATCH)
+COMPACT_DIR := $(BUILD)/$(COMPACT)
+COMPACT_SRC := $(COMPACT_DIR)/src
+COMPACT_RTL = $(addprefix $(COMPACT_SRC)/,$(RTL))
+COMPACT_CONFIG := flow/compact/config.mk
+COMPACT_SYNTH := $(COMPACT_DIR)/synth
+COMPACT_RESULTS := $(COMPACT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(COMPACT)
+COMPACT_LOGS := $(COMPACT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(COMPACT)
+COMPACT_REPORTS := $(COMPACT_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(COMPACT)
+COMPACT_STAMPS := $(COMPACT_DIR)/stamps
+COMPACT_CI := $(COMPACT_DIR)/ci
+COMPACT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(COMPACT_CONFIG) WORK_HOME=$(COMPACT_DIR) FLOW_VARIANT=$(COMPACT) \
+	SDC_FILE=$(abspath $(SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	-o $(COMPACT_RESULTS)/1_2_yosys.v -o $(COMPACT_RESULTS)/1_2_yosys.sdc
+COMPACT_FLOORPLAN_INPUTS = $(COMPACT_CONFIG) flow/compact/floorplan.tcl flow/compact/spares.tcl flow/compact/pdn.tcl $(FLOORPLAN_INPUTS)
+
+$(COMPACT_STAMPS)/source.key: FORCE
+	$(call stage_key,$(RTL) $(wildcard tb/*) $(COMPACT_PATCHES),compact-source $(COMPACT_PATCHES))
+$(COMPACT_STAMPS)/synth.key: $(COMPACT_STAMPS)/source.done FORCE
+	$(call stage_key,$(COMPACT_RTL) $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk,$(RTL) $(SDC) $(SYNTH_CMD))
+$(COMPACT_STAMPS)/floorplan.key: $(COMPACT_STAMPS)/synth.done FORCE
+	$(call stage_key,$< $(COMPACT_FLOORPLAN_INPUTS),floorplan)
+$(COMPACT_STAMPS)/globalplace.key: $(COMPACT_STAMPS)/floorplan.done FORCE
+	$(call stage_key,$< $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl $(GLOBALPLACE_INPUTS),globalplace)
+$(COMPACT_STAMPS)/place.key: $(COMPACT_STAMPS)/globalplace.done FORCE
+	$(call stage_key,$< $(COMPACT_CONFIG) $(PLACE_INPUTS),place)
+$(COMPACT_STAMPS)/cts.key: $(COMPACT_STAMPS)/place.done FORCE
+	$(call stage_key,$< $(COMPACT_CONFIG) $(CTS_INPUTS),cts)
+$(COMPACT_STAMPS)/globalroute.key: $(COMPACT_STAMPS)/cts.done FORCE
+	$(call stage_key,$< $(COMPACT_CONFIG) $(GLOBALROUTE_INPUTS),globalroute)
+$(COMPACT_STAMPS)/route.key: $(COMPACT_STAMPS)/globalroute.done FORCE
+	$(call stage_key,$< $(COMPACT_CONFIG) $(ROUTE_INPUTS),route)
+$(COMPACT_STAMPS)/eco.key: $(COMPACT_STAMPS)/route.done FORCE
+	$(call stage_key,$< $(COMPACT_CONFIG) $(ECO_INPUTS),eco)
+$(COMPACT_STAMPS)/gds.key: $(COMPACT_STAMPS)/eco.done FORCE
+	$(call stage_key,$< $(COMPACT_CONFIG) $(GDS_INPUTS),gds)
+
+compact-source: $(COMPACT_STAMPS)/source.done
+$(COMPACT_STAMPS)/source.done: $(COMPACT_STAMPS)/source.key
+	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC)
+	cp -r rtl tb $(COMPACT_SRC)/
+	for patch in $(COMPACT_PATCHES); do \
+		patch -d $(COMPACT_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cp $< $@
+
+compact-synth: $(COMPACT_STAMPS)/synth.done
+$(COMPACT_STAMPS)/synth.done: $(COMPACT_STAMPS)/synth.key
+	rm -rf $(COMPACT_SYNTH) && mkdir -p $(COMPACT_SYNTH) $(COMPACT_RESULTS) $(COMPACT_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) $(COMPACT_SYNTH)/$(DESIGN).v $(COMPACT_SYNTH)/stages \
+		$(abspath $(SDC)) $(COMPACT_RTL) 2>&1 | tee $(COMPACT_SYNTH)/synth.log
+	cp $(COMPACT_SYNTH)/$(DESIGN).v $(COMPACT_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(COMPACT_RESULTS)/1_2_yosys.sdc
+	$(COMPACT_ORFS) do-1_synth
+	cp $< $@
+
+compact-floorplan: $(COMPACT_STAMPS)/floorplan.done
+$(COMPACT_STAMPS)/floorplan.done: $(COMPACT_STAMPS)/floorplan.key
+	$(COMPACT_ORFS) do-floorplan
+	cp $< $@
+
+compact-globalplace: $(COMPACT_STAMPS)/globalplace.done
+$(COMPACT_STAMPS)/globalplace.done: $(COMPACT_STAMPS)/globalplace.key
+	$(COMPACT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+compact-place: $(COMPACT_STAMPS)/place.done
+$(COMPACT_STAMPS)/place.done: $(COMPACT_STAMPS)/place.key
+	$(COMPACT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+compact-cts: $(COMPACT_STAMPS)/cts.done
+$(COMPACT_STAMPS)/cts.done: $(COMPACT_STAMPS)/cts.key
+	$(COMPACT_ORFS) do-cts
+	cp $< $@
+
+compact-globalroute: $(COMPACT_STAMPS)/globalroute.done
+$(COMPACT_STAMPS)/globalroute.done: $(COMPACT_STAMPS)/globalroute.key
+	$(COMPACT_ORFS) do-5_1_grt
+	cp $< $@
+
+compact-route: $(COMPACT_STAMPS)/route.done
+$(COMPACT_STAMPS)/route.done: $(COMPACT_STAMPS)/route.key
+	$(COMPACT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+compact-repair: $(COMPACT_STAMPS)/eco.done
+$(COMPACT_STAMPS)/eco.done: $(COMPACT_STAMPS)/eco.key
+	$(COMPACT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $< $@
+
+compact: $(COMPACT_STAMPS)/gds.done
+$(COMPACT_STAMPS)/gds.done: $(COMPACT_STAMPS)/gds.key
+	cp $(COMPACT_RESULTS)/5_4_eco.odb $(COMPACT_RESULTS)/5_route.odb
+	$(COMPACT_ORFS) do-finish do-gds
+	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(COMPACT_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(COMPACT_LOGS)/6_port_check.log
+	cp $< $@
+
+# Pictures of a trial at a saved stage: make compact-trial TRIAL_STAGE=3_place (or 5_1_grt),
+# the layout and, after global routing, the congestion map
+TRIAL_STAGE ?= 5_1_grt
+TRIAL_DIR := $(COMPACT_DIR)/trial
+compact-trial:
+	@mkdir -p $(TRIAL_DIR)
+	TRIAL_ODB=$(COMPACT_RESULTS)/$(TRIAL_STAGE).odb TRIAL_DEF=$(TRIAL_DIR)/$(TRIAL_STAGE).def \
+		$(LAYOUT_CMD) flow/compact/trial_def.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE)_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TRIAL_DIR)/none CI_DIR=$(TRIAL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" PICTURE=$(TRIAL_DIR)/$(TRIAL_STAGE).png PICTURE_DEF=$(TRIAL_DIR)/$(TRIAL_STAGE).def \
+		$(PICTURE_EXE) -no_init -no_splash -exit flow/picture.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE)_picture.log 2>&1
+	if [ -f $(COMPACT_REPORTS)/congestion.rpt ] && [ $(TRIAL_STAGE) != 3_place ]; then \
+		python3 scripts/congestion_map.py $(TRIAL_DIR)/$(TRIAL_STAGE).def $(COMPACT_REPORTS)/congestion.rpt \
+			$(TRIAL_DIR)/$(TRIAL_STAGE)_congestion.png $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef); \
+	fi
+
 # Restart one stage: make redo-place
 redo-%:
 	rm -f $(STAMPS)/$*.key $(STAMPS)/$*.done
@@ -393,6 +516,11 @@ views: $(VIEWS_DONE)
 		VIEW_CORNER=$$corner $(VIEW_SETUP) $(LAYOUT_CMD) flow/views.tcl > $(VIEWS)/work/views_$$corner.log 2>&1 || \
 		{ tail $(VIEWS)/work/views_$$corner.log; exit 1; }; \
 	done
+
+# The derivative's views, in a folder of their own
+COMPACT_VIEWS := $(COMPACT_DIR)/views
+compact-views: $(COMPACT_STAMPS)/gds.done
+	$(MAKE) views VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS_DONE=$(COMPACT_STAMPS)/gds.done VIEWS=$(COMPACT_VIEWS)
 
 # Timing models against the routed netlist and its parasitics, at every corner. It reads what
 # make views built and builds nothing itself. MODEL_DIR names another folder of models.
@@ -563,6 +691,6 @@ signoff-run:
 	@tail -1 $(CHECK_OUT)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
 
 clean:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(ECO_DIR) $(ECO2_DIR) $(BUILD)/$(ECO) $(BUILD)/$(ECO2) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
+	rm -rf $(FLOW_WORK) $(VIEWS) $(ECO_DIR) $(ECO2_DIR) $(COMPACT_DIR) $(BUILD)/$(ECO) $(BUILD)/$(ECO2) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
 
 FORCE:

@@ -2,7 +2,11 @@
 
 set results $::env(RESULTS_DIR)
 set def ""
-foreach candidate [list $results/6_final.def $::env(CI_DIR)/tokay_rpo_placed.def] {
+set candidates [list $results/6_final.def $::env(CI_DIR)/tokay_rpo_placed.def]
+if {[info exists ::env(PICTURE_DEF)]} {
+  set candidates [list $::env(PICTURE_DEF)]
+}
+foreach candidate $candidates {
   if {[file exists $candidate]} {
     set def $candidate
     break

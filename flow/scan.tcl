@@ -93,7 +93,7 @@ if {[placed_share] < 0.5} {
     return none
   }
 
-  # Flops by domain; the controllers' own flops and the capture select stay out
+  # Flops by domain; the controllers' own flops, the capture select and spare flops stay out
   set domains {u_occ_core core u_occ_link link clk_ring ring}
   set flops {core {} link {} ring {}}
   foreach inst [$block getInsts] {
@@ -101,7 +101,8 @@ if {[placed_share] < 0.5} {
       continue
     }
     set name [$inst getName]
-    if {[regexp {^(u_occ_core|u_occ_link)[./]} $name] || [string match *capture_select* $name]} {
+    if {[regexp {^(u_occ_core|u_occ_link)[./]} $name] || [string match *capture_select* $name]
+        || [string match spare_* $name]} {
       continue
     }
     set source [clock_domain [[$inst findITerm CLK] getNet]]
