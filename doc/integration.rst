@@ -6,8 +6,12 @@ Tokay-RPO is delivered as one flat hard block, ``tokay_rpo``, of 1,855.20 x 1,85
 (die, 3.450 mm2) with a core of 1,805.28 x 1,806.84 um inside a 25 um margin, in IHP SG13G2.
 The outline was fixed at RTL freeze from 56% starting utilization. It sits between the drive's firmware processor
 (command port and register ring), the servo controller, the disk formatter and the SAS
-port layer. Ports and their behaviour are given in the Tokay-RPO interface specification.
-These notes cover what the chip has to provide and check.
+port layer. Ports and their behaviour are given in the Tokay-RPO interface specification,
+with the registers, ring frames, resets and every resource conflict. The Tokay-RPO
+specification gives the units, arithmetic, decision pipeline, memories, clocks and modes,
+floorplan, power grid and clock budgets, and the Tokay-RPO design review the faults found by
+working cases through the plan, with their fixes. These notes cover what the chip has to
+provide and check, and the hand-off views.
 
 Release 1.1 is release 1.0 with one functional ECO, which adds read-only registers of the
 active seek set (ACTIVE_SETTLE, ACTIVE_HEAD_SWITCH, ACTIVE_START k, ACTIVE_BASE k and
@@ -304,6 +308,72 @@ must load the seek curve and TICK_PERIOD again after a core reset. From release 
 read that meets a core reset is held and sampled after it, and RESET_SEEN shows the reset,
 so firmware detects a dump of the active set that a core reset tore (section Release 1.2).
 A write that meets a core reset is still dropped and logged with cause 5.
+
+
+Open items
+==========
+
+These are the block's known limits and the gaps in its checks, as of release 1.2. The From
+column names the run, commit or design review row behind each one.
+
+=================================  ============================================================  ======================
+Item                               What is known                                                 From
+=================================  ============================================================  ======================
+mutants 14, 23 (all draw)          proved equivalent by SymbiYosys miters that make              commit 05067ce,
+                                   mutant-proofs runs (tests/proofs); the sign-off command       release-1.0.1
+                                   still counts them as survivors
+mutants 29, 98 (release 1.0 draw)  proved equivalent on the release 1.0 RTL, where no register   release-1.0.1,
+                                   reads the active set back; caught in the ECO's draw by bench  release-1.1
+                                   run curve,readback, 98 only by a core reset of one edge
+mutants 92, 109 (control draw)     survive in both draws; their queue states (two or three       bench-closure,
+                                   released entries behind an undelivered one) are argued        release-1.1
+                                   unreachable, not proved, and no test reaches them
+sign-off's rtl check               124 compare points in the lane multipliers                    release-1.0.1,
+                                   (stage3_product_high) rest on 20,000 random cycles, not a     release-1.1,
+                                   proof; 125 of 20,614 in release 1.2                           release-1.2
+crossings                          checks the synchronizer structure only; the Gray coding       release-1.0.1
+                                   rests on the bench and on the binary-pointer fault
+timing models                      clk_ring and clk_link arcs read up to 20.1 ps from flat       release-1.1 model
+                                   timing (a lumped clock-pin capacitance); section Hand-off     check
+                                   views asks the chip for 25 ps of margin
+views' SPEF                        the router's extraction scaled by 1.12 and 0.88, not          make views
+                                   sign-off's own
+controller simulation              no metastability model                                        make occ
+DRC                                the kit's extra rules and density were not run at this size   every release
+floorplan check                    CI reads the placed DEF, because CI stops at global           commit 8772560
+                                   placement; make signoff reads the final DEF
+rail-strap grid trial              never went through DRC or LVS                                 metal5-rail-straps
+spare cells                        release 1.0.1 has none, so a fix to it needs new base         release-1.1,
+                                   layers. Release 1.1 has 665, and release 1.2 uses 7 of them.  eco2-reset-seen
+                                   The output of spare_17_flop_16 is shut in by held wiring, so
+                                   it cannot be used in metal; other spares' pin access is
+                                   known only once a fix routes to them
+ECO 1 port timing                  flops that now also feed the read multiplexer drive their     commit ce93b07
+                                   ports later (fmt_flush_req up to 335 ps at the slow corner),
+                                   so release 1.0's models do not hold for release 1.1
+ECO 1 size                         the ECO copies whole cones, so it rebuilt the old read        eco1-readback
+                                   multiplexer too (926 cells out, 1,814 in)
+read-back against a core reset     in release 1.1 a dump of the active set torn by a core reset  design review DR-24,
+                                   is not marked; release 1.2 holds the read and sets            release-1.2
+                                   RESET_SEEN
+ring write in a core reset         still acknowledged and dropped (logged with cause 5), so the  design review DR-33
+                                   ring port completes a write while the core is in reset;
+                                   refusing it needs flops in the ring domain beyond a metal
+                                   fix
+frames after a held read           the rule that a frame is taken from six ring edges after the  design review DR-37
+                                   held sample edge is derived from the RTL; the bench checks
+                                   only that earlier frames are refused and later ones served
+                                   with their own value
+ring reset against a write         the core-side edge of a ring reset is not given exactly for   bench held_reads
+                                   simulation, and the bench takes either outcome for a write
+                                   carried out at that one edge
+ECO 2 setup                        the rerouted nets slow the read path into u_ring.holding[4]   eco2-reset-seen,
+                                   by coupling, from +0.143 to +0.118 ns; blockages beside such  release-1.2
+                                   nets were tried in the routing session and broke it
+=================================  ============================================================  ======================
+
+Where the From column names a release, the figures come from that release's run, at commit
+bb11bb4 for releases 1.0.1 and 1.1 and at commit 16c32e5 for release 1.2.
 
 
 Integrator's checklist

@@ -8,6 +8,9 @@ lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure, re
 eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen and release-1.2 are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
+The `releases`_ record gives the history of each release, newest first, with the commit and
+the run that cut it.
+
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-route overflow  DRC  Area (um2)
 ======================  =============  ========  ========  =========  =====================  ===  ======================
@@ -63,3 +66,4 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _release-1.1: release-1.1.rst
 .. _eco2-reset-seen: eco2-reset-seen.rst
 .. _release-1.2: release-1.2.rst
+.. _releases: releases.rst

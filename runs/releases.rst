@@ -1,0 +1,72 @@
+Releases
+========
+
+Every release is the flat block ``tokay_rpo`` built from the RTL frozen at commit 562b67c
+(specification, section RTL freeze). The later releases change it only through the ECOs'
+patches, eco/readback.patch for release 1.1 and eco/reset_seen.patch for release 1.2, which
+is applied after the first. Because the block is one flat level, the sign-off command's
+timing is the flat timing.
+
+Each release comes from ``make signoff`` in a clean checkout, followed by ``signoff run
+CONFIG --release`` on the same build. Today ``make signoff`` builds everything from a clean
+build to the three layouts and the views, then runs the sign-off command on the three
+configurations and the project's own checks on each layout (clock insertion, drop, scan
+flush, four-state start-up, controller simulation, floorplan and scan check), the model
+check and the mutant proofs. It runs every check, then fails with a line naming each one
+that failed.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one metal-only ECO, ECO 2. A ring read that meets a core
+reset is held and sampled after the reset instead of returning 0, and the sticky bit
+RESET_SEEN (STATUS bit 14, cleared by ERR_CTRL bit 1) lets firmware detect a dump of the
+active set that a core reset tore. Seven of release 1.1's spare cells carry the fix, no cell
+is added, removed, moved or resized, and only the 24 changed nets are routed again, on
+Metal1 to Metal4. ``make eco2`` (flow variant eco2) applies it to release 1.1's routed
+database, which ``make`` rebuilds from the frozen scripts and ECO 1 (eco/reset_seen.patch,
+eco/spare_map.py, eco/reset_seen_eco.tcl, eco/route_changed.tcl). The ECO's layout changes
+are in run eco2-reset-seen.
+
+Release 1.2 is cut from commit 16c32e5 (run release-1.2). From a clean checkout beside the
+locked limits, with an empty build folder, ``make signoff`` gave ``SIGNOFF PASS`` on all
+three configurations (signoff/tokay_rpo.toml, signoff/tokay_rpo_eco1.toml and
+signoff/tokay_rpo_eco2.toml) with every project script passing on every layout, and
+``signoff run signoff/tokay_rpo_eco2.toml --release`` then gave ``SIGNOFF PASS`` (32
+checks). The release 1.2 figures in the README's targets table come from that run, and are
+release 1.2's unless marked.
+
+The layout picture of the README (doc/layout.png) shows the routed block of release 1.2. The
+bank column with its channels is near the east edge, the FIFO pair sits in the middle of it
+with the link logic in the pocket east of it, the descriptor SRAM runs along the south edge
+and the scheduler fills the west part. Release 1.2 differs from release 1.1 only in 24 nets
+on Metal1 to Metal4 (runs/release-1.2-eco-nets.png).
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, ECO 1. It adds read-only registers of
+the active seek set over the register ring, and 35 spare-cell groups for later metal-only
+fixes. The ECO is a script on release 1.0's routed database (``make eco``, flow variant
+eco1, eco/), which ``make`` rebuilds from the frozen RTL and scripts, so the release 1.0
+layout stays buildable (``make gds``). The ECO's layout changes are in run eco1-readback.
+
+Releases 1.0.1 and 1.1 are cut from commit bb11bb4. From a clean checkout beside the locked
+limits, with an empty build folder, ``make signoff`` gave ``SIGNOFF PASS`` on both
+configurations (signoff/tokay_rpo.toml and signoff/tokay_rpo_eco1.toml) with every project
+script passing on both layouts, and ``signoff run ... --release`` then gave ``SIGNOFF PASS``
+on each (runs release-1.0.1 and release-1.1). signoff/pending is empty.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the release 1.0 layout, with the stricter sign-off target and the mutant
+proofs. It comes from the same run as release 1.1 at commit bb11bb4 (run release-1.0.1).
+
+Release 1.0
+-----------
+
+Release 1.0 is cut from commit 1e812f1 (run release-1.0), where ``make signoff`` and the
+release run gave ``SIGNOFF PASS`` with the project's scripts passing. Its layout changes
+since run signoff-final are in the runs floorplan-closure, post-route-eco and
+metal5-rail-straps (a grid trial, not kept).
