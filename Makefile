@@ -53,7 +53,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
 .PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench eco2-picture
-.PHONY: compact compact-views compact-trial compact-source compact-synth compact-floorplan compact-globalplace compact-place compact-cts compact-globalroute compact-route compact-repair
+.PHONY: compact compact-views compact-trial compact-ci compact-ci-flow compact-early compact-source compact-synth compact-floorplan compact-globalplace compact-place compact-cts compact-globalroute compact-route compact-repair
 .PHONY: bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
@@ -65,8 +65,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # What CI runs: the bench and its checks, the flow through global placement, equivalence
 # of that netlist, the constraints on the placed design, and the floorplan and scan targets;
-# also the ECO patches and their benches
-ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop occ
+# also the ECO patches and their benches, and the compact derivative through global placement
+ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop occ compact-ci
 
 # Stage keys: a stage runs again only when the content of its inputs changes. Only the
 # digests count, so a copy of the project and its build in another folder redoes nothing.
@@ -522,6 +522,24 @@ COMPACT_VIEWS := $(COMPACT_DIR)/views
 compact-views: $(COMPACT_STAMPS)/gds.done
 	$(MAKE) views VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS_DONE=$(COMPACT_STAMPS)/gds.done VIEWS=$(COMPACT_VIEWS)
 
+# CI on the derivative: its flow through global placement, the checks on the stitched
+# design, its constraints on the placed design and its floorplan check
+compact-ci-flow: $(COMPACT_CI)/checks.done
+$(COMPACT_CI)/checks.done: $(COMPACT_STAMPS)/globalplace.done flow/checks.tcl
+	@mkdir -p $(COMPACT_CI)
+	CONSTRAINTS_SDC=$(abspath $(SDC)) RESULTS_DIR=$(COMPACT_RESULTS) CI_DIR=$(COMPACT_CI) SCAN_CHAIN_LIMIT=904 \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/checks.tcl 2>&1 | tee $(COMPACT_CI)/checks.log
+	@grep -q "^Checks: passed" $(COMPACT_CI)/checks.log
+	touch $@
+
+compact-early: compact-ci-flow eco2-source
+	$(SIGNOFF) run signoff/tokay_rpo_$(COMPACT).toml -j $(SIGNOFF_JOBS) --early $(COMPACT_CI)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/compact_early 2>&1 | tee $(COMPACT_DIR)/early.log
+	@tail -1 $(COMPACT_DIR)/early.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
+
+compact-ci: compact-early
+	$(MAKE) floorplan-check LAYOUT=$(COMPACT)
+
 # Timing models against the routed netlist and its parasitics, at every corner. It reads what
 # make views built and builds nothing itself. MODEL_DIR names another folder of models.
 MODEL_CHECK ?= $(BUILD)/model_check
@@ -582,9 +600,22 @@ FLOORPLAN_DONE := $(STAMPS)/eco2-gds.done
 UTILIZATION_ALLOWANCE := 1.0
 # RESET_SEEN's spare flop joins a core chain: 5,419 core flops give 904 at most
 CHAIN_ALLOWANCE := 1
+else ifeq ($(LAYOUT),$(COMPACT))
+CHECK_RESULTS := $(COMPACT_RESULTS)
+CHECK_DONE := $(COMPACT_STAMPS)/gds.done
+CHECK_OUT := $(COMPACT_DIR)/checks
+CHECK_RTL := $(COMPACT_SRC)/rtl
+CHECK_CONFIG := signoff/tokay_rpo_$(COMPACT).toml
+CHECK_NAME := tokay_rpo_$(COMPACT)
+CHECK_SOURCE := $(COMPACT_STAMPS)/source.done
+CHECK_LOGS := $(COMPACT_LOGS)
+FLOORPLAN_DEF ?= $(COMPACT_CI)/$(DESIGN)_placed.def
+FLOORPLAN_DONE ?= compact-ci-flow
+FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
 else
-$(error LAYOUT is base, $(ECO) or $(ECO2))
+$(error LAYOUT is base, $(ECO), $(ECO2) or $(COMPACT))
 endif
+FLOORPLAN_SCRIPT ?= scripts/check_floorplan.tcl
 
 # Layout picture, routed if there is a routed layout
 picture:
@@ -618,7 +649,7 @@ early: ci-flow
 floorplan-check: $(FLOORPLAN_DONE)
 	@mkdir -p $(CHECK_OUT)
 	DEF_FILE=$(FLOORPLAN_DEF) UTILIZATION_ALLOWANCE=$(UTILIZATION_ALLOWANCE) CHAIN_ALLOWANCE=$(CHAIN_ALLOWANCE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/floorplan_check.log
+		openroad -no_init -no_splash -exit $(FLOORPLAN_SCRIPT) 2>&1 | tee $(CHECK_OUT)/floorplan_check.log
 floorplan-check-final: $(CHECK_DONE)
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_RESULTS)/6_final.def FLOORPLAN_DONE=$(CHECK_DONE)
 
@@ -660,29 +691,30 @@ ir-drop: $(CHECK_DONE)
 mutant-proofs:
 	PROOF_BUILD=$(BUILD)/proofs tests/proofs/run.sh 2>&1 | tee $(BUILD)/mutant_proofs.log
 
-# Whole sign-off from a clean checkout: both layouts to GDS, the command on each, and the
+# Whole sign-off from a clean checkout: every layout to GDS, the command on each, and the
 # own scripts on each. Every check runs even after one fails; the target then fails and
 # names each failed check. Only SIGNOFF PASS counts as a pass of the command.
 SIGNOFF_CHECKS := signoff-run clock-insertion ir-drop scan-shift xprop xprop-netlist occ floorplan-check-final
+SIGNOFF_LAYOUTS := base $(ECO) $(ECO2) $(COMPACT)
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds eco eco2 views
-	$(MAKE) picture LAYOUT=base
-	$(MAKE) picture LAYOUT=$(ECO)
-	$(MAKE) picture LAYOUT=$(ECO2)
+	$(MAKE) gds eco eco2 views compact compact-views
+	for layout in $(SIGNOFF_LAYOUTS); do $(MAKE) picture LAYOUT=$$layout || exit 1; done
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-		for layout in base $(ECO) $(ECO2); do \
+		for layout in $(SIGNOFF_LAYOUTS); do \
 			$(MAKE) $$check LAYOUT=$$layout || failed="$$failed $$check($$layout)"; \
 		done; \
 	done; \
 	$(MAKE) model-check || failed="$$failed model-check($(ECO2))"; \
+	$(MAKE) model-check VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS=$(COMPACT_VIEWS) MODEL_DIR=$(COMPACT_VIEWS) \
+		MODEL_CHECK=$(COMPACT_DIR)/model_check || failed="$$failed model-check($(COMPACT))"; \
 	$(MAKE) mutant-proofs || failed="$$failed mutant-proofs"; \
 	if [ -n "$$failed" ]; then \
 		echo "sign-off FAILED:$$failed"; \
 		exit 1; \
 	fi; \
-	echo "sign-off PASSED: SIGNOFF PASS on base, $(ECO) and $(ECO2), and every own check on each"
+	echo "sign-off PASSED: SIGNOFF PASS on base, $(ECO), $(ECO2) and $(COMPACT), and every own check on each"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
