@@ -32,13 +32,32 @@ sta::redirect_string_begin
 check_setup -verbose
 set setup_messages [sta::redirect_string_end]
 puts $setup_messages
-foreach {pattern kind} {
-  {There (are|is) (\d+) unconstrained endpoint} "unconstrained endpoints"
-  {There (are|is) (\d+) unclocked register} "unclocked register pins"
-} {
-  if {[regexp $pattern $setup_messages -> verb count] && $count > 0} {
-    fail "$count $kind"
+if {[regexp {There (are|is) (\d+) unconstrained endpoint} $setup_messages -> verb count] && $count > 0} {
+  fail "$count unconstrained endpoints"
+}
+
+# Spare flops have no clock by design, so their clock pins are counted apart.
+set unclocked 0
+set spare_clocks 0
+set listing 0
+foreach line [split $setup_messages \n] {
+  if {[regexp {There (are|is) \d+ unclocked register} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match spare_* $pin]} {
+      incr spare_clocks
+    } else {
+      incr unclocked
+    }
+  } else {
+    set listing 0
   }
+}
+if {$unclocked > 0} {
+  fail "$unclocked unclocked register pins"
+}
+if {$spare_clocks > 0} {
+  puts "Checks: $spare_clocks unclocked spare flop clock pins"
 }
 
 # Macros: fixed, R0 or MX, inside the core, on the grid, apart

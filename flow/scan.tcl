@@ -137,12 +137,17 @@ if {[placed_share] < 0.5} {
     return $chain
   }
 
+  # Strips differ by one flop at most: the first ones take the remainder.
   proc split_strips {members count} {
     set members [lsort -integer -index 1 $members]
-    set size [expr {int(ceil([llength $members] / double($count)))}]
+    set size [expr {[llength $members] / $count}]
+    set extra [expr {[llength $members] % $count}]
     set strips {}
+    set first 0
     for {set k 0} {$k < $count} {incr k} {
-      lappend strips [lrange $members [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+      set length [expr {$size + ($k < $extra ? 1 : 0)}]
+      lappend strips [lrange $members $first [expr {$first + $length - 1}]]
+      incr first $length
     }
     return $strips
   }
