@@ -464,7 +464,7 @@ compact-trial:
 	TRIAL_ODB=$(COMPACT_RESULTS)/$(TRIAL_STAGE).odb TRIAL_DEF=$(TRIAL_DIR)/$(TRIAL_STAGE).def \
 		$(LAYOUT_CMD) flow/compact/trial_def.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE)_def.log 2>&1
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TRIAL_DIR)/none CI_DIR=$(TRIAL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" PICTURE=$(TRIAL_DIR)/$(TRIAL_STAGE).png PICTURE_DEF=$(TRIAL_DIR)/$(TRIAL_STAGE).def \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" PICTURE=$(TRIAL_DIR)/$(TRIAL_STAGE).png PICTURE_DEF=$(TRIAL_DIR)/$(TRIAL_STAGE).def PICTURE_WIDTH=480 \
 		$(PICTURE_EXE) -no_init -no_splash -exit flow/picture.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE)_picture.log 2>&1
 	if [ -f $(COMPACT_REPORTS)/congestion.rpt ] && [ $(TRIAL_STAGE) != 3_place ]; then \
 		python3 scripts/congestion_map.py $(TRIAL_DIR)/$(TRIAL_STAGE).def $(COMPACT_REPORTS)/congestion.rpt \

@@ -23,5 +23,9 @@ foreach macro $::env(MACROS) {
 }
 read_def $def
 
-save_image -width 1200 $::env(PICTURE)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE)
 puts "Picture: $::env(PICTURE) from $def"
