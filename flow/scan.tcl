@@ -137,7 +137,8 @@ if {[placed_share] < 0.5} {
     return $chain
   }
 
-  # Strips differ by one flop at most: the first ones take the remainder.
+  # Strips differ by one flop at most: the last ones take the remainder, as release 1.2's
+  # chain 5 took its added flop, which the testbench's scan test expects.
   proc split_strips {members count} {
     set members [lsort -integer -index 1 $members]
     set size [expr {[llength $members] / $count}]
@@ -145,7 +146,7 @@ if {[placed_share] < 0.5} {
     set strips {}
     set first 0
     for {set k 0} {$k < $count} {incr k} {
-      set length [expr {$size + ($k < $extra ? 1 : 0)}]
+      set length [expr {$size + ($k >= $count - $extra ? 1 : 0)}]
       lappend strips [lrange $members $first [expr {$first + $length - 1}]]
       incr first $length
     }
