@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.459 clk_link 1.107 clk_ring 0.297 clk_scan 1.368}
-        array set late_arrival {clk_core 1.612 clk_link 1.223 clk_ring 0.329 clk_scan 1.512}
+        array set early_arrival {clk_core 1.612 clk_link 1.106 clk_ring 0.297 clk_scan 1.333}
+        array set late_arrival {clk_core 1.781 clk_link 1.222 clk_ring 0.328 clk_scan 1.473}
     }
     typ {
-        array set early_arrival {clk_core 0.902 clk_link 0.685 clk_ring 0.189 clk_scan 0.851}
-        array set late_arrival {clk_core 0.996 clk_link 0.757 clk_ring 0.209 clk_scan 0.941}
+        array set early_arrival {clk_core 0.997 clk_link 0.680 clk_ring 0.188 clk_scan 0.823}
+        array set late_arrival {clk_core 1.102 clk_link 0.752 clk_ring 0.208 clk_scan 0.910}
     }
     fast {
-        array set early_arrival {clk_core 0.591 clk_link 0.448 clk_ring 0.128 clk_scan 0.573}
-        array set late_arrival {clk_core 0.653 clk_link 0.495 clk_ring 0.142 clk_scan 0.633}
+        array set early_arrival {clk_core 0.646 clk_link 0.444 clk_ring 0.128 clk_scan 0.556}
+        array set late_arrival {clk_core 0.714 clk_link 0.491 clk_ring 0.141 clk_scan 0.615}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"

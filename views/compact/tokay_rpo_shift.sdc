@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.417 clk_link 1.068 clk_ring 0.297 clk_scan 1.313}
-        array set late_arrival {clk_core 1.566 clk_link 1.180 clk_ring 0.329 clk_scan 1.451}
+        array set early_arrival {clk_core 1.507 clk_link 1.057 clk_ring 0.297 clk_scan 1.468}
+        array set late_arrival {clk_core 1.666 clk_link 1.168 clk_ring 0.328 clk_scan 1.622}
     }
     typ {
-        array set early_arrival {clk_core 0.880 clk_link 0.667 clk_ring 0.189 clk_scan 0.811}
-        array set late_arrival {clk_core 0.973 clk_link 0.737 clk_ring 0.209 clk_scan 0.897}
+        array set early_arrival {clk_core 0.937 clk_link 0.658 clk_ring 0.188 clk_scan 0.905}
+        array set late_arrival {clk_core 1.036 clk_link 0.728 clk_ring 0.208 clk_scan 1.000}
     }
     fast {
-        array set early_arrival {clk_core 0.588 clk_link 0.442 clk_ring 0.128 clk_scan 0.529}
-        array set late_arrival {clk_core 0.650 clk_link 0.489 clk_ring 0.142 clk_scan 0.585}
+        array set early_arrival {clk_core 0.629 clk_link 0.435 clk_ring 0.128 clk_scan 0.584}
+        array set late_arrival {clk_core 0.695 clk_link 0.481 clk_ring 0.141 clk_scan 0.645}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
