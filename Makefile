@@ -54,7 +54,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
 .PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench eco2-picture
 .PHONY: compact compact-views compact-trial compact-ci compact-ci-flow compact-early compact-source compact-synth compact-floorplan compact-globalplace compact-place compact-cts compact-globalroute compact-route compact-repair
-.PHONY: bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
+.PHONY: path-report bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
 
 SIGNOFF := signoff
@@ -679,6 +679,17 @@ clock-insertion: $(CHECK_DONE)
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(CHECK_OUT)/clock_insertion.txt \
 		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(CHECK_OUT)/clock_insertion.log
 CLOCK_SPEF ?= $(SIGNOFF_OUT)/$(CHECK_NAME)/parasitics/slow_1p08V_125C.spef
+
+# Worst paths of the specification's path classes at the slow corner, on the flow's
+# extraction with the slow RC scaling of the views
+path-report: $(CHECK_DONE)
+	@mkdir -p $(CHECK_OUT)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(CHECK_RESULTS)/6_final.spef > $(CHECK_OUT)/slow.spef
+	DEF_FILE=$(CHECK_RESULTS)/6_final.def SPEF_FILE=$(CHECK_OUT)/slow.spef REPORT_FILE=$(CHECK_OUT)/paths.txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		openroad -no_init -no_splash -exit scripts/path_report.tcl 2>&1 | tee $(CHECK_OUT)/path_report.log
+	@grep -q "^Paths: written" $(CHECK_OUT)/path_report.log
+	cat $(CHECK_OUT)/paths.txt
 
 # Static drop of the routed grid at the typical corner, fed at the ends of the supply pins
 ir-drop: $(CHECK_DONE)
