@@ -443,3 +443,116 @@ listed. Bench run held_reads,decision is the release 1.2 run of eco/design2.json
        and as the third in simulation elsewhere.
      - Not changed: the first is the silicon range and the second the simulation case.
      - none needed
+
+
+Compact derivative
+==================
+
+The compact derivative of release 2.0 was reviewed from the requirements and the
+specification's section Compact derivative alone. The reviewer worked every pin of each edge
+with its pitch, the bank mux's track demand against the tracks through the channels and the
+spine, clock insertion to the farthest SRAM clock pin, the drop at the densest region, and the
+seek-lookup and bank read paths at the slow corner with the new wire lengths. The trials are
+those of run compact-floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-45
+     - high
+     - A bank channel mouth carries about 153 wires against about 150 planned tracks, so
+       it has no margin, and the chosen floorplan still read 447 tracks over the planned
+       capacity at global route. The reviewer asked for 60 to 65 um channels.
+     - Tried and not taken: 65 um channels (trial 3) and 60 um channels with the 220 um spine
+       (trial 6) did not lower the overflow (1,785 and 1,290 tracks), and the same floorplan
+       read 447 to 1,198 with only the spare groups moved (trial 7). The overflow is against
+       the router's planned capacity only, no edge is short of physical tracks, and the
+       detailed router closes the layout without a violation. The section now says so, and
+       what the pin keep-outs leave of a channel.
+     - run compact-floorplan, trials 3, 4, 6 and 7; sign-off routing and drc
+   * - DR-46
+     - high
+     - The requirements set the outline at 56% starting utilization, which a 2.76 mm2 die
+       cannot give (3.35 mm2 of core would be needed), yet the section said every other
+       limit is the block's.
+     - The section now says that the die goal replaces the utilization target for release
+       2.0, and the floorplan check holds the placed and final designs to 72% within 1.5
+       points. The departure from the requirements is listed as an open item.
+     - floorplan check (utilization), README open items
+   * - DR-47
+     - medium
+     - The spine cut counted only 330 wires and left out the address and control wires of
+       the second upper pair, resets, the spine's own exchange with the band and the clock
+       trunk, and the model did not explain why a 180 um spine overflowed.
+     - Recounted at about 400 wires against about 550 planned tracks, and the trials'
+       overflow by region is given (mouths of banks 4/5 and 0/1, then the spine).
+     - run compact-floorplan, congestion maps
+   * - DR-48
+     - medium
+     - Skew and the other clocks' insertion were not addressed, and the early sinks beside
+       the pin could spread ``clk_core`` by about 0.5 ns.
+     - The section now gives the tree builder's 0.45 ns bound and the SRAM clock buffers
+       that hold it, as in release 1.x, and estimates for ``clk_link``, ``clk_ring`` and
+       ``clk_scan``.
+     - own clock insertion and skew script on the derivative, sign-off clocks
+   * - DR-49
+     - medium
+     - Rails that end at their rows form stubs fed from one strap, which could take the
+       rail drop to four to six times release 1.x's. The voltage of the 3% was not given.
+     - The straps start 13.6 um inside the core, so a rail end lies at most 37 um from a
+       strap except in the link pocket (61 um). The 3% is of the 1.2 V typical supply. The
+       project's strap-end drop on the chosen layout is 5.14 mV (0.43%), macros included.
+     - own drop script on the derivative, sign-off grid and ir drop
+   * - DR-50
+     - medium
+     - The section placed no lanes, window or ``min_reduce``, so the seek-lookup path and
+       the lanes' legs to ``min_reduce`` had no wire lengths.
+     - The band is left to the placer as release 1.x's scheduler area was, with its
+       distances given, and a table of the worst path of each class at the slow corner
+       against release 1.2 (the seek lookup +0.627 ns against +0.324 ns).
+     - make path-report on the derivative and release 1.2; sign-off slack
+   * - DR-51
+     - medium
+     - The section did not say that both patches are applied before synthesis, nor name the
+       derivative's sign-off configuration and CI checks.
+     - Added.
+     - make compact-source; CI (compact-ci)
+   * - DR-52
+     - low
+     - The bank read path had no budget after the capture flop.
+     - Given: up to about 1.3 mm to the read mux, in the path table with +4.108 ns.
+     - make path-report
+   * - DR-53
+     - low
+     - The port paths were not budgeted, although the port buffers are moved after
+       placement.
+     - The path table gives the dispatch, servo, command and link ports (the command inputs
+       and link outputs are the tightest at +1.65 and +1.64 ns).
+     - make path-report; sign-off slack and port budgets
+   * - DR-54
+     - low
+     - The single column's height left out the gaps between its groups, "about 700 um" did
+       not follow from the figures, the margins are not exactly 25 um, and release 1.x's
+       scheduler width did not add up to its core.
+     - Corrected (1,652 um with the gaps, about 740 um, 24.96 and 26.46 um, 861 um).
+     - none needed
+   * - DR-55
+     - low
+     - The clock pins stand on adjacent tracks among the test pins, and the 190 south pins
+       fill more Metal2 than the router plans with at the foot of the spine.
+     - Not changed: the arrangement is release 1.x's, the clocks run straight up the spine
+       to their controllers, and the global route shows no overflow at the spine's foot.
+     - run compact-floorplan, congestion maps
+   * - DR-56
+     - low
+     - The bank channels hold about 5% of the cells but get no spare group.
+     - Not changed: a fix in a channel would route through its crowded mouth, and every
+       channel lies within about 200 um of a group in the spine. One group in each channel
+       was tried (trial 7) and read more overflow.
+     - floorplan check (spares); run compact-floorplan, trial 7

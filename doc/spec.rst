@@ -900,3 +900,285 @@ setup, slow corner               at least +0.1 ns (release 1.1: +0.139 ns)
 hold, fast corner                at least +0.05 ns (release 1.1: +0.108 ns)
 core chains                      one chain of 904 flops and five of 903
 ===============================  ==============================================================
+
+
+Compact derivative
+==================
+
+Release 2.0 is the same function as release 1.2, both patches included, laid out again in a
+die of at most 2,760,000 um2, four fifths of release 1.x's 3,450,227 um2. Every other limit is
+the block's: clocks, modes, port edges and budgets, uncertainty, OCV, layers, the 3% drop,
+2.7 ns insertion and 0.6 ns skew. ``make compact`` copies the frozen RTL and bench, applies
+``eco/readback.patch`` and ``eco/reset_seen.patch`` to the copy as ``make eco2`` does,
+synthesizes it afresh with the block's script and runs the layout as its own flow variant
+(flow/compact) in build/compact. Release 1.x and its two ECOs still build as before. The
+derivative has its own sign-off configuration (signoff/tokay_rpo_compact.toml, with the
+locked compact limits, release 1.2's bench and goals of +0.1 ns setup and +0.05 ns hold for
+later metal fixes) and its own floorplan check (scripts/check_floorplan_compact.tcl), which
+CI runs on its placed design.
+
+The requirements set the block's outline at 56% starting utilization, because the area sets
+die cost. The derivative serves that same reason with a die goal instead, and 56% cannot hold
+in it: the macros and release 1.2's cells need 3.35 mm2 of core at 56%. For release 2.0 the
+die goal therefore replaces the utilization target, and the floorplan check holds the placed
+design to the 72% derived below.
+
+Area budget
+-----------
+
+=================================================  ==================
+Item                                               Area
+=================================================  ==================
+``u_desc``, 784.48 x 64.36 um (LEF)                0.0505 mm2
+six banks, 784.48 x 191.34 um each (LEF)           0.9006 mm2
+two FIFO macros, 702.83 x 136.97 um each (LEF)     0.1925 mm2
+macros                                             1.1436 mm2
+standard cells of release 1.2, routed, no fill     0.7350 mm2
+total                                              1.8786 mm2
+die limit                                          2.7600 mm2
+core of the outline below                          2.5900 mm2
+expected utilization, cells and macros over core   72.5%
+=================================================  ==================
+
+Release 1.2's routed cell area includes release 1.1's 665 spare cells and the tree and
+repair cells, so it is a fair measure of what the derivative places. The first placed
+design measured 71.9% and the routed one 72.1%, and the floorplan check holds the placed and
+final designs to 72% within 1.5 points. The core left after the
+macros and their 5 um keep-outs is about 1.40 mm2, so the standard cells fill about 52% of
+the free area, against about 35% in release 1.x. The margin between core and die stays at
+25 um for the core ring.
+
+Outline
+-------
+
+The die is 1,838.88 x 1,500.66 um (2,759,534 um2), with a core of 3,727 sites by 383 rows
+(1,788.96 x 1,447.74 um). The width is set by the macros: two bank widths side by side
+(2 x 784.48 um) and a 220 um spine between them, rounded up to the site grid. The height is
+what the area limit then leaves, rounded down to whole rows. The aspect ratio of 1.23 follows
+from that. The margins are 52 sites (24.96 um) and 7 rows (26.46 um). A single column in the
+manner of release 1.x needs 1,622 um of core height for its macros and channels and about
+1,652 um with the gaps between its groups. A square die of this area (1,661 um, a core of
+about 1,610 um) cannot hold it, and a die tall enough for it would leave about 740 um west of
+the column for the scheduler and the spine, where the 784.48 um descriptor SRAM no longer
+fits under the scheduler.
+
+Floorplan
+---------
+
+The macros form a two-by-two block over the south of the core, with the spine between its
+columns, and the scheduler takes a band of the full width above it. Every macro is placed in
+R0 or MX, so that the Metal5 straps cross their upright Metal4 supply pins, and each pair
+faces a shared channel as in release 1.x.
+
+=============================  ===============  =============================================
+Macros                         Place            Reason
+=============================  ===============  =============================================
+``u_bank0`` MX, ``u_bank1`` R0  west column,     nearest pair to the formatter pins at the
+                               flush with the   foot of the spine; its 50 um channel opens on
+                               west edge        the spine
+``u_bank2`` MX, ``u_bank3`` R0  above banks 0    channel mouth on the spine, 440 um above
+                               and 1            the read mux
+``u_fifo_lo`` MX,              east column,     between the bank pairs at the foot of the
+``u_fifo_hi`` R0               bottom, flush    spine, its channel level with the link pins on
+                               with the spine   the east edge; the 81.65 um pocket that the
+                                                narrower macros leave faces those pins and
+                                                holds ``link_tx``
+``u_bank4`` MX, ``u_bank5`` R0  above the FIFO   channel mouth on the spine, 350 um above the
+                               pair             read mux
+``u_desc`` MX                  on top of the    in the step that the shorter east column
+                               east column      leaves under the band; pins face north into
+                                                the band, where ``min_reduce``, ``sched_ctrl``
+                                                and the dispatch register are placed
+=============================  ===============  =============================================
+
+The groups stand 10 um apart (two 5 um keep-outs). The FIFO channel is 80 um deep, because
+the link output queue (four 64-bit entries) and the FIFO read register fill the pocket and
+spill into it. With a 50 um channel they ran up the east margin beside banks 4 and 5 (trial
+1 of run compact-floorplan).
+
+The spine carries the formatter's write data up to the three pairs, the read buses of pairs
+2/3 and 4/5 down to the read mux, and the dispatch and servo wires up to the band. The read
+mux and its 64 flops (``u_stage.read_data``) are fenced into the spine between the channel
+of banks 0 and 1 and the FIFO channel, next to the FIFO's write pins. Left to the placer they
+went into the channel of banks 0 and 1, and the other pairs' read buses then crowded that
+channel's mouth. Soft keep-outs fill the first 30 um of each bank channel at the spine, and
+the port buffers are moved to their pins after global placement, since the placer had put
+those of the south pins in the free rows of the channels.
+
+The busiest cut of the spine lies between the mouths of banks 0/1 and banks 4/5. It crosses
+two read buses (128 wires), the write data for the two upper pairs (64), the address and
+control wires of both upper pairs (about 50), the dispatch and servo ports (100), scan, test
+and resets (about 30), and the frame builder's status and the bank ownership wires that the
+spine's own logic exchanges with the band (about 30), about 400 wires in all, with the
+``clk_core`` trunk on its double-width rule besides. The spine has 458 vertical tracks on each
+of Metal2 and Metal4, of which the router plans with 35% of Metal2 and 85% of Metal4, about
+550, so the cut runs at about 73% before local nets. A bank channel mouth is crossed by its
+pair's capture bus (64), the write data (64) and about 25 address and control wires, about
+153. The channel has 2 um pin keep-outs on both its macro edges, and its 46 um between them
+give 110 horizontal tracks on each of Metal3 and Metal5, about 150 as planned, so a mouth runs
+at its planned capacity and stays the tightest place.
+
+The trials (run compact-floorplan) bear this out. A 180 um spine left 1,802 tracks over the
+planned capacity at global route, and 220 um took that to 447 (trials 2 and 4). Taller bank
+channels did not lower it (65 um with the 180 um spine in trial 3, 60 um with the 220 um
+spine in trial 6), and the same floorplan read between 447 and 1,198 with nothing but the
+spare groups moved (trial 7), so the overflow at the mouths follows the placement more than
+the channel height. No global-route edge of the chosen floorplan is short of physical
+tracks, and the detailed router closed it without a violation. The released layout's
+congestion lies at the mouth of banks 4 and 5 (about half of it), the mouth of banks 0 and 1
+and along the spine.
+
+Pins
+----
+
+The pins stay on the edges that the interface specification gives, on Metal2 (south) and
+Metal3 (west and east). The west and east edges are the shorter ones.
+
+=====  ===================================================  =====  ==============================
+Edge   Ports                                                Pins   Span
+=====  ===================================================  =====  ==============================
+West   ``cmd_*``                                            66     in the band, y 995 to 1,220
+West   ``ring_*``, ``clk_ring``, ``rst_ring_n``              20     in the band, y 1,277 to 1,390
+South  ``fmt_*``                                            69     foot of the spine, west part
+South  ``clk_core``, ``clk_scan``, ``rst_core_n``,           21     mid-south, x 913 to 926
+       ``scan_*``, ``test_mode``
+South  ``servo_*``, ``disp_*``                              100    foot of the spine, east part
+East   ``link_*``, ``clk_link``, ``rst_link_n``              88     FIFO channel mouth widened
+                                                                   by 12 um, y 151 to 255
+=====  ===================================================  =====  ==============================
+
+Each group may use adjacent tracks (0.42 um on Metal3, 0.48 um on Metal2), and its region
+allows a quarter more than that. The clock pins stand among the test pins as in release 1.x,
+and their wires run straight up the spine to the controllers at the pins. The 190 south pins need 114 um of the spine's 220 um, and
+the 88 east pins 37 um of their 104 um span across the FIFO channel. No pin stands along a macro,
+because nothing can route away from it there.
+
+Grid
+----
+
+The grid is release 1.x's: Metal1 rails, 4 um TopMetal1 straps at a 75.6 um pitch that are
+also the supply pins, and Metal5 straps over the macros. The rails now end at their rows. The
+west column stands flush with the core's west edge, and rails extended to the core ring
+would cross its banks on Metal1 (the first routed run had 57 such shorts). The straps start
+13.6 um inside the core, so a rail's end lies at most 37 um from a strap except in the link
+pocket, whose rows end 61 um beyond the last strap. Release 1.2's
+own strap-end drop was 4.97 mV (0.41%). The band carries about three quarters of the cell
+area on 1.01 mm2, so its current density is about 1.5 times that of release 1.x's scheduler
+area, but it lies within 564 um of the north end of every strap instead of 930 um from the
+nearer end. Along the straps the drop scales by about 1.5 x (564 / 930)^2 = 0.55, and along
+the rails between straps by the density alone, 1.5, or up to three times that on the rail
+ends. The 3% is taken of the 1.2 V typical supply, 36 mV, and belongs wholly to this block.
+Even with every rail end at three times release 1.x's drop the block would stay far inside
+it, so the pitch stays: a finer one would take Metal2 to Metal5 tracks from the denser logic
+for its via stacks. The project's strap-end drop on the chosen layout is 5.14 mV on VDD
+(0.43%) and 3.55 mV on VSS, macros included.
+
+Clocks
+------
+
+``clk_core`` and ``clk_scan`` enter at mid-south, at the foot of the spine, where the core
+controller stands. ``clk_link`` enters on the east edge with the link pins and ``clk_ring`` on
+the west edge with the ring pins, as before. The farthest SRAM clock pin of ``clk_core`` is the
+descriptor SRAM's, 490 um east and 904 um north of the pin (1.40 mm), and the farthest flops
+sit in the band's north corners, 2.37 mm away, against 2.69 mm in release 1.x. With release
+1.x's rates (the trunk and top two levels at 0.2 ns/mm on the double-width rule, leaf wiring
+at 0.5 ns/mm, a leaf gate and buffer at 0.72 ns, the controller at 0.52 to 0.58 ns) the
+descriptor SRAM's clock arrives after about 1.7 ns and the farthest flop after about 1.9 ns,
+2.0 ns with 5% late derate, inside the 2.7 ns limit. Skew is held as in release 1.x: the tree
+builder works to a 0.45 ns bound, and a core SRAM whose clock leads the latest core flop by
+more than that gets a buffer of its own (flow/cts.tcl). The sinks beside the pin, the read
+mux and the spine's foot, are the earliest, about 0.5 ns ahead of the band's far corners
+before balancing. ``clk_link`` reaches its sinks in the FIFO channel and the pocket within
+about 0.8 mm of its pin, ``clk_ring`` the ring node beside the west pins, and ``clk_scan`` the
+link controller about 1.1 mm from mid-south, all well inside the budget that ``clk_core``
+needs. The project's clock script measures insertion and skew per sink group on the routed
+layout.
+
+Timing
+------
+
+The band leaves the scheduler to the placer, as release 1.x's scheduler area did, so the
+lanes, the window and ``min_reduce`` have no fixed place in it. The band is 1,789 um wide and
+564 um tall, so a lane sits at most about 1.2 mm from ``min_reduce`` and the window, against
+about 1.5 mm in release 1.x's 861 x 1,540 um area. A lane's segment lookup (15 parallel 20-bit
+compares and a 16-way mux of 52 bits) stays inside its lane and the seek table, and needs
+about 3 ns of its 8.4 ns. The bank read path is the same as in release 1.x up to the capture
+flop, because the channels are 50 um again. After it, a capture bus runs at most about
+1.3 mm (784 um along its channel, up to 440 um down the spine and into the fence) to the read
+mux, a full cycle with one 3:1 mux.
+
+``make path-report`` times the worst path of each class at the slow corner with 5% OCV, on
+the flow's extraction scaled as the slow views are. The derivative's chosen layout (run
+compact-floorplan) against release 1.2:
+
+======================================  ============  ============
+Path class                              Release 1.2   Release 2.0
+======================================  ============  ============
+bank read, macro to capture flop        +0.734 ns     +0.882 ns
+capture flop to read mux                +4.287 ns     +4.108 ns
+read mux to FIFO write pins             +6.805 ns     +5.808 ns
+seek lookup, lane to segment registers  +0.324 ns     +0.627 ns
+lane to ``min_reduce``                  +2.357 ns     +2.375 ns
+descriptor SRAM to dispatch register    +1.936 ns     +2.224 ns
+dispatch outputs                        +1.987 ns     +2.151 ns
+servo inputs                            +2.473 ns     +1.938 ns
+command inputs                          +1.992 ns     +1.648 ns
+link outputs                            +1.896 ns     +1.635 ns
+======================================  ============  ============
+
+The figures rest on the kit's SRAM Liberty views at the slow corner. The sign-off's own
+timing, on its extraction, is the one that counts, and its worst setup path is the ring
+node's read mux into ``u_ring.holding``, as in release 1.2.
+
+Spares
+------
+
+The derivative places release 1.1's 35 spare groups with the design, each of 17 logic cells
+and flops (two ``inv_2``, ``inv_4``, ``buf_2``, two ``nand2_1``, two ``nor2_1``, ``nand3_1``,
+``a21oi_1``, ``o21ai_1``, ``a22oi_1``, two ``mux2_1``, ``xor2_1`` and two ``sdfrbpq_1``) with a
+tie-low and tie-high cell of their own. They are fixed once the rows under the macros are cut
+and before global placement, in proportion to the logic area: 28 on a 7 x 4 grid over the
+band, 5 along the spine, one in the link pocket and one in the FIFO channel. The bank
+channels get none, although they hold about 5% of the cells, because a fix there would route
+through their crowded mouths, and every channel lies within about 200 um of a group in the
+spine. A row that holds a placed cell is not cut, so placing them earlier would leave rails
+across the macros.
+
+Density
+-------
+
+The expected utilization is 72.5% of the core, cells and macros together, and the check's
+target is 72%. The local densities of the chosen layout (run compact-floorplan) are:
+
+==============================  ===========  ========
+Region                          Area (mm2)   Density
+==============================  ===========  ========
+scheduler band                  1.009        55%
+spine                           0.194        42%
+bank channels                   0.039 each   25 to 38%
+FIFO channel                    0.056        54%
+link pocket                     0.029        55%
+==============================  ===========  ========
+
+Differences from release 1.x
+----------------------------
+
+=======================  ==================================  ==================================
+Item                     Release 1.x                         Release 2.0
+=======================  ==================================  ==================================
+die                      1,855.20 x 1,859.76 um              1,838.88 x 1,500.66 um
+macros                   one column near the east edge       two columns over the south, spine
+                                                             between them
+descriptor SRAM          south edge under the scheduler      top of the east column
+scheduler                861 um wide west of the column      1,789 um wide band above the
+                                                             macros
+bank channels            50 um, both ends used               50 um, spine end only
+FIFO channel             50 um                               80 um
+east lane                40 um beside the banks              none
+spine                    120 um, west of the column          220 um, between the columns
+read mux                 placed freely                       fenced in the spine
+port buffers             where placement put them            at their pins
+spare cells              added by ECO 1 after routing        placed with the design
+rails                    extended to the core ring           end at their rows
+utilization              56% at the start                    72% (die goal in its place)
+=======================  ==================================  ==================================
