@@ -970,26 +970,28 @@ columns, and the scheduler takes a band of the full width above it. Every macro 
 R0 or MX, so that the Metal5 straps cross their upright Metal4 supply pins, and each pair
 faces a shared channel as in release 1.x.
 
-=============================  ===============  =============================================
-Macros                         Place            Reason
-=============================  ===============  =============================================
-``u_bank0`` MX, ``u_bank1`` R0  west column,     nearest pair to the formatter pins at the
-                               flush with the   foot of the spine; its 50 um channel opens on
-                               west edge        the spine
-``u_bank2`` MX, ``u_bank3`` R0  above banks 0    channel mouth on the spine, 440 um above
-                               and 1            the read mux
-``u_fifo_lo`` MX,              east column,     between the bank pairs at the foot of the
-``u_fifo_hi`` R0               bottom, flush    spine, its channel level with the link pins on
-                               with the spine   the east edge; the 81.65 um pocket that the
-                                                narrower macros leave faces those pins and
-                                                holds ``link_tx``
-``u_bank4`` MX, ``u_bank5`` R0  above the FIFO   channel mouth on the spine, 350 um above the
-                               pair             read mux
-``u_desc`` MX                  on top of the    in the step that the shorter east column
-                               east column      leaves under the band; pins face north into
-                                                the band, where ``min_reduce``, ``sched_ctrl``
-                                                and the dispatch register are placed
-=============================  ===============  =============================================
+===================================  ===============  =========================================
+Macros                               Place            Reason
+===================================  ===============  =========================================
+``u_bank0`` MX, ``u_bank1`` R0       west column,     nearest pair to the formatter pins at
+                                     flush with the   the foot of the spine; its 50 um
+                                     west edge        channel opens on the spine
+``u_bank2`` MX, ``u_bank3`` R0       above banks 0    channel mouth on the spine, about
+                                     and 1            400 um above the read mux
+``u_fifo_lo`` MX, ``u_fifo_hi`` R0   east column,     between the bank pairs at the foot of
+                                     bottom, flush    the spine, its channel level with the
+                                     with the spine   link pins on the east edge; the
+                                                      81.65 um pocket that the narrower
+                                                      macros leave faces those pins and
+                                                      holds ``link_tx``
+``u_bank4`` MX, ``u_bank5`` R0       above the FIFO   channel mouth on the spine, about
+                                     pair             320 um above the read mux
+``u_desc`` MX                        on top of the    in the step that the shorter east
+                                     east column      column leaves under the band; pins
+                                                      face north into the band, where
+                                                      ``min_reduce``, ``sched_ctrl`` and the
+                                                      dispatch register are placed
+===================================  ===============  =========================================
 
 The groups stand 10 um apart (two 5 um keep-outs). The FIFO channel is 80 um deep, because
 the link output queue (four 64-bit entries) and the FIFO read register fill the pocket and
@@ -1034,18 +1036,18 @@ Pins
 The pins stay on the edges that the interface specification gives, on Metal2 (south) and
 Metal3 (west and east). The west and east edges are the shorter ones.
 
-=====  ===================================================  =====  ==============================
-Edge   Ports                                                Pins   Span
-=====  ===================================================  =====  ==============================
-West   ``cmd_*``                                            66     in the band, y 995 to 1,220
-West   ``ring_*``, ``clk_ring``, ``rst_ring_n``              20     in the band, y 1,277 to 1,390
-South  ``fmt_*``                                            69     foot of the spine, west part
-South  ``clk_core``, ``clk_scan``, ``rst_core_n``,           21     mid-south, x 913 to 926
+=====  =============================================  =====  ==============================
+Edge   Ports                                          Pins   Span
+=====  =============================================  =====  ==============================
+West   ``cmd_*``                                      66     in the band, y 995 to 1,220
+West   ``ring_*``, ``clk_ring``, ``rst_ring_n``       20     in the band, y 1,277 to 1,390
+South  ``fmt_*``                                      69     foot of the spine, west part
+South  ``clk_core``, ``clk_scan``, ``rst_core_n``,    21     mid-south, x 913 to 926
        ``scan_*``, ``test_mode``
-South  ``servo_*``, ``disp_*``                              100    foot of the spine, east part
-East   ``link_*``, ``clk_link``, ``rst_link_n``              88     FIFO channel mouth widened
-                                                                   by 12 um, y 151 to 255
-=====  ===================================================  =====  ==============================
+South  ``servo_*``, ``disp_*``                        100    foot of the spine, east part
+East   ``link_*``, ``clk_link``, ``rst_link_n``       88     FIFO channel mouth widened
+                                                             by 12 um, y 151 to 255
+=====  =============================================  =====  ==============================
 
 Each group may use adjacent tracks (0.42 um on Metal3, 0.48 um on Metal2), and its region
 allows a quarter more than that. The clock pins stand among the test pins as in release 1.x,

@@ -39,6 +39,10 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `release-1.1`_          sign-off       +0.139    0         +0.108     \-                     0    33,124 cells, 57.6 %
 `eco2-reset-seen`_      sign-off       +0.118    0         +0.108     \-                     0    7 spare cells, 24 nets
 `release-1.2`_          sign-off       +0.118    0         +0.108     \-                     0    33,128 cells, 57.6 %
+`compact-floorplan`_    global route   \-        \-        \-         3,118 over, 0 short    \-   trial 1, 72 %
+`compact-floorplan`_    global route   \-        \-        \-         1,802 over, 0 short    \-   trial 2, 72 %
+`compact-floorplan`_    GDS            +0.706    0         +0.072     447 over, 0 short      0    trial 4, 1,863,690 design, 72 %
+`compact-floorplan`_    GDS            +0.724    0         +0.101     988 over, 0 short      0    chosen, 1,862,700 design, 71.9 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -66,4 +70,5 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _release-1.1: release-1.1.rst
 .. _eco2-reset-seen: eco2-reset-seen.rst
 .. _release-1.2: release-1.2.rst
+.. _compact-floorplan: compact-floorplan.rst
 .. _releases: releases.rst
