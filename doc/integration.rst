@@ -26,6 +26,64 @@ now held until the reset ends, and the new status bit RESET_SEEN shows that a co
 happened (section Release 1.2). Seven spare cells of release 1.1 carry it. Every cell, the
 outline and the pins are unchanged, and so is every wire on Metal5, TopMetal1 and TopMetal2.
 
+Release 2.0 is the compact derivative: release 1.2's function, registers and port behaviour
+laid out again in a die a fifth smaller (section Release 2.0). It is a different layout with
+its own views, so a chip takes either release 1.2 or release 2.0, never both.
+
+
+Release 2.0
+===========
+
+The derivative has the same ports, registers and port budgets as release 1.2, on the same
+edges, and the same cell name ``tokay_rpo``. Its outline, its pin positions, its timing models
+and its power differ, and its views are in views/compact.
+
+=================  ==================================  ==================================
+Item               Release 1.2                         Release 2.0
+=================  ==================================  ==================================
+die                1,855.20 x 1,859.76 um, 3.450 mm2   1,838.88 x 1,500.66 um, 2.760 mm2
+core               1,805.28 x 1,806.84 um              1,788.96 x 1,447.74 um
+west pins          ``cmd_*`` y 478 to 526,             ``cmd_*`` y 995 to 1,047,
+                   ring y 1,201 to 1,209               ring y 1,277 to 1,285
+south pins         x 891 to 1,006 (dispatch and        x 871 to 986 (formatter, then test
+                   servo, test and clocks, then        and clocks, then servo and
+                   formatter)                          dispatch)
+east pins          y 1,134 to 1,208                    y 151 to 256, near the south-east
+                                                       corner
+supply pins        TopMetal1 straps over the die       TopMetal1 straps over the die
+spare cells        35 groups added by ECO 1            35 groups placed with the design,
+                                                       at other places
+=================  ==================================  ==================================
+
+The models' arcs at the slow corner, at their smallest slew and load, change as below. Setup
+and hold are what the chip must give at the pin, clock-to-output what it receives. Every
+figure still meets the budgets in section Pins and budgets, and the chip's timing must be
+run again with the release 2.0 models and SDC files.
+
+==============================  ============  ============
+Arc, worst pin, slow corner     Release 1.2   Release 2.0
+==============================  ============  ============
+``cmd_*`` setup                 0.373 ns      0.628 ns
+``servo_*`` setup               0.665 ns      1.188 ns
+``fmt_*`` setup                 1.622 ns      1.583 ns
+``disp_req`` setup              1.547 ns      1.972 ns
+``link_*`` inputs setup         1.027 ns      1.540 ns
+``ring_*`` setup                0.934 ns      0.629 ns
+``disp_*`` clock to output      4.340 ns      4.247 ns
+``fmt_*`` clock to output       4.668 ns      4.757 ns
+``link_*`` clock to output      2.793 ns      2.746 ns
+``cmd_ready`` clock to output   4.135 ns      4.379 ns
+==============================  ============  ============
+
+Power at the typical corner with the testbench's workload activity is 37.12 mW against
+38.05 mW, of which the clock takes 11.81 mW. The sign-off's static drop is 0.85 mV (0.071%)
+and the project's strap-end figure 5.14 mV (0.43%, VDD).
+
+A chip picks release 1.2 where a near-square block fits its floorplan and release 2.0 where
+the 0.69 mm2 matter. With release 2.0 its south-side wiring meets all 190 south pins within
+115 um at mid-south, and the link pins sit low on the east edge, so the SAS port layer is best
+placed beside the block's south-east corner.
+
 
 Release 1.2
 ===========
@@ -313,7 +371,7 @@ A write that meets a core reset is still dropped and logged with cause 5.
 Open items
 ==========
 
-These are the block's known limits and the gaps in its checks, as of release 1.2. The From
+These are the block's known limits and the gaps in its checks, as of release 2.0. The From
 column names the run, commit or design review row behind each one.
 
 =================================  ============================================================  ======================
@@ -330,18 +388,19 @@ mutants 92, 109 (control draw)     survive in both draws; their queue states (tw
                                    unreachable, not proved, and no test reaches them
 sign-off's rtl check               124 compare points in the lane multipliers                    release-1.0.1,
                                    (stage3_product_high) rest on 20,000 random cycles, not a     release-1.1,
-                                   proof; 125 of 20,614 in release 1.2                           release-1.2
+                                   proof; 125 of 20,614 in release 1.2, 124 in release 2.0       release-1.2, release-2.0
 crossings                          checks the synchronizer structure only; the Gray coding       release-1.0.1
                                    rests on the bench and on the binary-pointer fault
 timing models                      clk_ring and clk_link arcs read up to 20.1 ps from flat       release-1.1 model
-                                   timing (a lumped clock-pin capacitance); section Hand-off     check
-                                   views asks the chip for 25 ps of margin
+                                   timing (a lumped clock-pin capacitance), 19.3 ps in release   check, release-2.0
+                                   2.0; section Hand-off views asks the chip for 25 ps margin
 views' SPEF                        the router's extraction scaled by 1.12 and 0.88, not          make views
                                    sign-off's own
 controller simulation              no metastability model                                        make occ
 DRC                                the kit's extra rules and density were not run at this size   every release
 floorplan check                    CI reads the placed DEF, because CI stops at global           commit 8772560
-                                   placement; make signoff reads the final DEF
+                                   placement; make signoff reads the final DEF, for both
+                                   floorplan checks
 rail-strap grid trial              never went through DRC or LVS                                 metal5-rail-straps
 spare cells                        release 1.0.1 has none, so a fix to it needs new base         release-1.1,
                                    layers. Release 1.1 has 665, and release 1.2 uses 7 of them.  eco2-reset-seen
@@ -370,10 +429,18 @@ ring reset against a write         the core-side edge of a ring reset is not giv
 ECO 2 setup                        the rerouted nets slow the read path into u_ring.holding[4]   eco2-reset-seen,
                                    by coupling, from +0.143 to +0.118 ns; blockages beside such  release-1.2
                                    nets were tried in the routing session and broke it
+release 2.0 utilization            the requirements' 56% starting utilization cannot hold in     design review DR-46
+                                   the derivative's 2.76 mm2 die, whose goal stands in its
+                                   place; the floorplan check holds it to 72%
+release 2.0 channel mouths         the spine-side mouths of the channels of banks 4/5 and 0/1    compact-floorplan
+                                   run over the router's planned capacity (988 tracks on 560
+                                   edges at global route), never short of physical tracks;
+                                   taller channels and fences did not lower it
 =================================  ============================================================  ======================
 
 Where the From column names a release, the figures come from that release's run, at commit
-bb11bb4 for releases 1.0.1 and 1.1 and at commit 16c32e5 for release 1.2.
+bb11bb4 for releases 1.0.1 and 1.1, at commit 16c32e5 for release 1.2 and at commit 0119871
+for release 2.0.
 
 
 Integrator's checklist
