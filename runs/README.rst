@@ -43,7 +43,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `compact-floorplan`_    global route   \-        \-        \-         1,802 over, 0 short    \-   trial 2, 72 %
 `compact-floorplan`_    GDS            +0.706    0         +0.072     447 over, 0 short      0    trial 4, 1,863,690 design, 72 %
 `compact-floorplan`_    GDS            +0.724    0         +0.101     988 over, 0 short      0    chosen, 1,862,700 design, 71.9 %
-`compact-signoff-first`_  sign-off       \-        \-        \-         \-                     \-   failed: gatesim, rebuilt, record
+`compact-signoff`_      sign-off       \-        \-        \-         \-                     \-   failed: gatesim, rebuilt, record
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -72,5 +72,5 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _eco2-reset-seen: eco2-reset-seen.rst
 .. _release-1.2: release-1.2.rst
 .. _compact-floorplan: compact-floorplan.rst
-.. _compact-signoff-first: compact-signoff-first.rst
+.. _compact-signoff: compact-signoff-first.rst
 .. _releases: releases.rst
