@@ -17,6 +17,24 @@ tokay_rpo,setup_slack_ns,0.515735
 tokay_rpo,synth_cells,32429
 tokay_rpo,timed_endpoints,39509
 tokay_rpo,wire_length_um,2.73435e+06
+tokay_rpo_compact,bench_decision_cycles,21
+tokay_rpo_compact,bench_lanes,3
+tokay_rpo_compact,bench_stream_mwords_per_s,28.752
+tokay_rpo_compact,cell_area_um2,719059
+tokay_rpo_compact,core_area_um2,2.58995e+06
+tokay_rpo_compact,decision_excess_cycles,0.333333
+tokay_rpo_compact,die_area_um2,2.75953e+06
+tokay_rpo_compact,excepted_endpoints,13366
+tokay_rpo_compact,exceptions,31
+tokay_rpo_compact,hold_slack_ns,0.076957
+tokay_rpo_compact,max_delays_ns,6
+tokay_rpo_compact,multicycles,7
+tokay_rpo_compact,period_ns,8.695
+tokay_rpo_compact,power_mw,37.1249
+tokay_rpo_compact,setup_slack_ns,0.416108
+tokay_rpo_compact,synth_cells,33128
+tokay_rpo_compact,timed_endpoints,39691
+tokay_rpo_compact,wire_length_um,2.7471e+06
 tokay_rpo_eco1,bench_decision_cycles,21
 tokay_rpo_eco1,bench_lanes,3
 tokay_rpo_eco1,bench_stream_mwords_per_s,28.752
