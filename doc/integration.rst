@@ -161,9 +161,11 @@ which passes. The mean arrivals are sign-off's, in the functional mode except fo
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views/`` from the routed database. The LEF, the
-three timing models and the three mode SDC files are also kept in ``views/``, and every whole
-sign-off run checks that they equal a fresh build.
+``make views`` writes the views into ``build/views/`` from the routed database of release
+1.2, and ``make compact-views`` writes release 2.0's, with the same file names, into
+``build/compact/views/``. The LEF, the three timing models and the three mode SDC files are
+also kept in ``views/`` and ``views/compact/``, and every whole sign-off run checks that they
+equal a fresh build.
 
 ==================  ====================================================  ==========================
 View                File                                                  Note
@@ -204,7 +206,8 @@ corner, under the functional SDC, for every input's setup and hold and every out
 clock-to-output delay. The tolerance is 25 ps. It covers the table interpolation (a few ps)
 and the clock driver, which sees the model's clock pin as one lumped capacitance but the
 netlist's pin behind its wire. In release 1.1 the largest difference is 20.1 ps
-(``ring_in_data[0]`` hold at the slow corner; release 1.0 had 19.4 ps). Every clk_link and clk_ring arc reads a little late in the
+(``ring_in_data[0]`` hold at the slow corner; release 1.0 had 19.4 ps), and in release 2.0
+19.3 ps (``link_tx_data[50]`` at the slow corner). Every clk_link and clk_ring arc reads a little late in the
 model, so the chip should keep 25 ps of margin on those ports. The SDC bounds ``scan_en``,
 ``scan_in``, ``scan_out`` and the three resets in the functional mode with latency-free
 ``set_max_delay`` constraints. A model times these ports only against their clocks, so such a

@@ -130,8 +130,8 @@ mutant proofs              5 proofs pass
 
 The picture runs/release-1.2-eco-nets.png (``make eco2-picture`` on the release build)
 shows the 24 rerouted nets by layer and the seven used spare cells, over the whole die on the
-left and over the ECO's area on the right. The layout picture doc/layout.png is the release
-1.2 layout.
+left and over the ECO's area on the right. The layout picture of release 1.2 is
+runs/release-1.2-layout.png (doc/layout.png until release 2.0).
 
 Not run: the kit's extra DRC rules and density (as in every release), and the coupling-aware
 routing that the blockages of trial 3 tried.

@@ -36,7 +36,7 @@ signoff/tokay_rpo_eco2.toml) with every project script passing on every layout, 
 checks). The release 1.2 figures in the README's targets table come from that run, and are
 release 1.2's unless marked.
 
-The layout picture of the README (doc/layout.png) shows the routed block of release 1.2. The
+The layout picture runs/release-1.2-layout.png (the README's until release 2.0) shows the routed block of release 1.2. The
 bank column with its channels is near the east edge, the FIFO pair sits in the middle of it
 with the link logic in the pocket east of it, the descriptor SRAM runs along the south edge
 and the scheduler fills the west part. Release 1.2 differs from release 1.1 only in 24 nets
