@@ -5,7 +5,8 @@ Each run below decided something about the layout flow. Timing is the flow's own
 (flow constraints, slow corner for setup, both corners for hold), not sign-off.
 A dash means that the run did not reach the stage where the figure is taken. The rows
 lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure, release-1.0,
-eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen and release-1.2 are synthesis and sign-off runs. Their timing is
+eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen, release-1.2, compact-signoff-first
+and release-2.0 are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 The `releases`_ record gives the history of each release, newest first, with the commit and
@@ -44,6 +45,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `compact-floorplan`_    GDS            +0.706    0         +0.072     447 over, 0 short      0    trial 4, 1,863,690 design, 72 %
 `compact-floorplan`_    GDS            +0.724    0         +0.101     988 over, 0 short      0    chosen, 1,862,700 design, 71.9 %
 `compact-signoff`_      sign-off       \-        \-        \-         \-                     \-   failed: gatesim, rebuilt, record
+`release-2.0`_          sign-off       +0.416    0         +0.077     \-                     0    33,128 cells, 71.9 %
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -73,4 +75,5 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _release-1.2: release-1.2.rst
 .. _compact-floorplan: compact-floorplan.rst
 .. _compact-signoff: compact-signoff-first.rst
+.. _release-2.0: release-2.0.rst
 .. _releases: releases.rst

@@ -9,11 +9,29 @@ timing is the flat timing.
 
 Each release comes from ``make signoff`` in a clean checkout, followed by ``signoff run
 CONFIG --release`` on the same build. Today ``make signoff`` builds everything from a clean
-build to the three layouts and the views, then runs the sign-off command on the three
+build to the four layouts and both sets of views, then runs the sign-off command on the four
 configurations and the project's own checks on each layout (clock insertion, drop, scan
 flush, four-state start-up, controller simulation, floorplan and scan check), the model
 check and the mutant proofs. It runs every check, then fails with a line naming each one
 that failed.
+
+Release 2.0
+-----------
+
+Release 2.0 is the compact derivative: release 1.2's function, both patches included, laid
+out again in a die of 2,759,534 um2, four fifths of release 1.x's. ``make compact`` (flow
+variant compact, build/compact) synthesizes the patched copy afresh and lays it out with its
+own floorplan (flow/compact): the macros in a two-by-two block over the south with a 220 um
+spine between the columns, the scheduler in a band above, and release 1.1's 35 spare groups
+placed with the design. Its trials are in run compact-floorplan, and the first failing
+sign-off of it in run compact-signoff-first.
+
+Release 2.0 is cut from commit 0119871 (run release-2.0). From a clean checkout beside the
+locked limits, with an empty build folder, ``make signoff`` gave ``SIGNOFF PASS`` on all four
+configurations with every project script passing on every layout, and ``signoff run
+signoff/tokay_rpo_compact.toml --release`` then gave ``SIGNOFF PASS``. The release 2.0
+figures in the README's targets table come from that run. The README's picture
+(doc/layout.png) is the release 2.0 layout.
 
 Release 1.2
 -----------
