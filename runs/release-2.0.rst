@@ -61,39 +61,39 @@ rest on random cycles.
 Release 1.2 against release 2.0
 -------------------------------
 
-==================================  ==========================  ==========================
-Figure                              Release 1.2                 Release 2.0
-==================================  ==========================  ==========================
-die                                 1,855.20 x 1,859.76 um,     1,838.88 x 1,500.66 um,
-                                    3,450,227 um2               2,759,534 um2
-core                                1,805.28 x 1,806.84 um      1,788.96 x 1,447.74 um
-utilization (cells and macros)      57.6%                       71.9%
-synthesized, placed cells           33,128, 43,890              33,128, 42,089
-wire length                         2,962,168 um                2,747,097 um
-global-route overflow, planned      82 tracks on 80 edges       trials 3,118 to 447, final
-capacity                            (release 1.0's layers)      988 on 560 edges; none
-                                                                short of tracks
-setup func, slow / typ / fast       +0.118 / +1.894 / +2.444    +0.416 / +1.783 / +2.379
-setup shift, slow / typ / fast      +3.295 / +4.418 / +5.035    +3.202 / +4.382 / +5.005
-setup capture, slow / typ / fast    +0.118 / +1.894 / +2.444    +0.416 / +1.783 / +2.379
-hold func, slow / typ / fast        +0.389 / +0.204 / +0.108    +0.392 / +0.229 / +0.124
-hold shift, slow / typ / fast       +0.389 / +0.214 / +0.108    +0.334 / +0.161 / +0.077
-hold capture, slow / typ / fast     +0.391 / +0.204 / +0.109    +0.410 / +0.229 / +0.127
-clk_core insertion, skew (own)      1.342 to 1.890 ns, 0.548 ns 1.397 to 1.911 ns, 0.513 ns
-clk_core SRAMs (own)                \-                          1.397 to 1.643 ns, bank 3
-                                                                latest
-clk_link insertion, skew (own)      1.256 to 1.664 ns, 0.408 ns 0.832 to 1.245 ns, 0.414 ns
-clock skew, sign-off                0.240 ns                    0.301 ns
-chains                              five of 903, chain 5 904,   the same
+==================================  ==============================  ==============================
+Figure                              Release 1.2                     Release 2.0
+==================================  ==============================  ==============================
+die                                 1,855.20 x 1,859.76 um,         1,838.88 x 1,500.66 um,
+                                    3,450,227 um2                   2,759,534 um2
+core                                1,805.28 x 1,806.84 um          1,788.96 x 1,447.74 um
+utilization (cells and macros)      57.6%                           71.9%
+synthesized, placed cells           33,128, 43,890                  33,128, 42,089
+wire length                         2,962,168 um                    2,747,097 um
+global-route overflow, planned      82 tracks on 80 edges           trials 3,118 to 447, final
+capacity                            (release 1.0's layers)          988 on 560 edges; none
+                                                                    short of tracks
+setup func, slow / typ / fast       +0.118 / +1.894 / +2.444        +0.416 / +1.783 / +2.379
+setup shift, slow / typ / fast      +3.295 / +4.418 / +5.035        +3.202 / +4.382 / +5.005
+setup capture, slow / typ / fast    +0.118 / +1.894 / +2.444        +0.416 / +1.783 / +2.379
+hold func, slow / typ / fast        +0.389 / +0.204 / +0.108        +0.392 / +0.229 / +0.124
+hold shift, slow / typ / fast       +0.389 / +0.214 / +0.108        +0.334 / +0.161 / +0.077
+hold capture, slow / typ / fast     +0.391 / +0.204 / +0.109        +0.410 / +0.229 / +0.127
+clk_core insertion, skew (own)      1.342 to 1.890 ns, 0.548 ns     1.397 to 1.911 ns, 0.513 ns
+clk_core SRAMs (own)                \-                              1.397 to 1.643 ns, bank 3
+                                                                    latest
+clk_link insertion, skew (own)      1.256 to 1.664 ns, 0.408 ns     0.832 to 1.245 ns, 0.414 ns
+clock skew, sign-off                0.240 ns                        0.301 ns
+chains                              five of 903, chain 5 904,       the same
                                     409 link, 111 ring
-power on the workload               38.05 mW                    37.12 mW (clock 11.81 mW)
-static drop, sign-off               0.067% (0.80 mV)            0.071% (0.85 mV)
-static drop, own script             0.41% (4.97 mV, VDD)        0.43% (5.14 mV, VDD; VSS
-                                                                3.55 mV)
-DRC, LVS, antennas                  clean                       clean
-coverage, lines / branches          99.8% / 99.5%               99.8% / 99.5%
-mutants, all and control draw       93.3% / 90.0%               93.3% / 90.0%
-==================================  ==========================  ==========================
+power on the workload               38.05 mW                        37.12 mW (clock 11.81 mW)
+static drop, sign-off               0.067% (0.80 mV)                0.071% (0.85 mV)
+static drop, own script             0.41% (4.97 mV, VDD)            0.43% (5.14 mV, VDD; VSS
+                                                                    3.55 mV)
+DRC, LVS, antennas                  clean                           clean
+coverage, lines / branches          99.8% / 99.5%                   99.8% / 99.5%
+mutants, all and control draw       93.3% / 90.0%                   93.3% / 90.0%
+==================================  ==============================  ==============================
 
 Slacks are in ns, sign-off's worst of each mode and corner. The worst setup path of release
 2.0 is the ring node's read mux into ``u_ring.holding`` (+0.416 ns), the path that ECO 1
