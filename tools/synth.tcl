@@ -30,9 +30,15 @@ read_rtl -top tokay_rpo {*}$sources
 # Instantiated kit cells stay, an always-enabled clock gate too
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_*}]
 
-read_sdc -read_dir /opt/signoff $sdc
+# The grades' constraints in subfolders source the shared ones from constraints/
+read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $sdc
 
-synthesize -stages $stages
+# Effort: the default unless the make include asks for more
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
+} else {
+  synthesize -stages $stages
+}
 report_results
 report_cell_usage
 write_netlist $netlist

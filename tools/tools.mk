@@ -11,6 +11,9 @@ export OPENROAD_EXE := $(LAYOUT_EXE)
 # Synthesis: script, netlist, stages for the equivalence check, SDC, sources
 SYNTH_SCRIPT_FILE := tools/synth.tcl
 SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT_FILE)
+# The 125 MHz grade is synthesized at high effort, which builds at the default effort too and
+# keeps the faster netlist
+G125_SYNTH_EFFORT := high
 
 # Layout session on a saved database
 LAYOUT_CMD = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -66,3 +69,6 @@ equivalence: $(CI_DIR)/checks.done
 XPROP_CMD = tools/sim/xprop.sh
 OCC_CMD = tools/sim/occ.sh
 SCAN_SHIFT_CMD = tools/sim/scan_shift.sh
+
+# A constraints file that synthesis could not read in full stops the stage
+SYNTH_SDC_CHECK = ! grep -E "SDC-002.*(couldn't read|no such variable|nothing is named)"
