@@ -9,7 +9,6 @@ export NUM_CORES
 
 RTL ?= $(sort $(wildcard rtl/*.v))
 SDC ?= constraints/flow.sdc
-VIEWS_SDC ?= constraints/func.sdc
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -53,6 +52,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
 .PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench eco2-picture
+PHONY_G125 := g125 g125-views g125-trial g125-ci g125-ci-flow g125-early g125-source g125-synth g125-floorplan g125-globalplace g125-place g125-cts g125-globalroute g125-route g125-repair
+.PHONY: $(PHONY_G125)
 .PHONY: compact compact-views compact-trial compact-ci compact-ci-flow compact-early compact-source compact-synth compact-floorplan compact-globalplace compact-place compact-cts compact-globalroute compact-route compact-repair
 .PHONY: path-report bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
 all: gds
@@ -65,8 +66,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # What CI runs: the bench and its checks, the flow through global placement, equivalence
 # of that netlist, the constraints on the placed design, and the floorplan and scan targets;
-# also the ECO patches and their benches, and the compact derivative through global placement
-ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop occ compact-ci
+# also the ECO patches and their benches, and the compact derivative and the 125 MHz grade
+# through global placement
+ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop occ compact-ci g125-ci
 
 # Stage keys: a stage runs again only when the content of its inputs changes. Only the
 # digests count, so a copy of the project and its build in another folder redoes nothing.
@@ -455,6 +457,114 @@ $(COMPACT_STAMPS)/gds.done: $(COMPACT_STAMPS)/gds.key
 		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(COMPACT_LOGS)/6_port_check.log
 	cp $< $@
 
+# Release 3.0, the 125 MHz grade: release 2.0's function and outline with clk_core at 8.0 ns
+# The same patched copy is synthesized at 8.0 ns and laid out as its own variant in its own
+# build folder, on release 2.0's floorplan (flow/g125 adds to flow/compact). Its constraints
+# are in constraints/g125.
+G125 := g125
+G125_PATCHES := $(COMPACT_PATCHES)
+G125_SDC := constraints/g125/flow.sdc
+G125_DIR := $(BUILD)/$(G125)
+G125_SRC := $(G125_DIR)/src
+G125_RTL = $(addprefix $(G125_SRC)/,$(RTL))
+G125_CONFIG := flow/g125/config.mk
+G125_SYNTH := $(G125_DIR)/synth
+G125_RESULTS := $(G125_DIR)/results/ihp-sg13g2/$(DESIGN)/$(G125)
+G125_LOGS := $(G125_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(G125)
+G125_REPORTS := $(G125_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(G125)
+G125_STAMPS := $(G125_DIR)/stamps
+G125_CI := $(G125_DIR)/ci
+G125_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(G125_CONFIG) WORK_HOME=$(G125_DIR) FLOW_VARIANT=$(G125) \
+	SDC_FILE=$(abspath $(G125_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	-o $(G125_RESULTS)/1_2_yosys.v -o $(G125_RESULTS)/1_2_yosys.sdc
+G125_FLOORPLAN_INPUTS = $(G125_CONFIG) $(COMPACT_CONFIG) flow/compact/floorplan.tcl flow/compact/spares.tcl flow/compact/pdn.tcl $(FLOORPLAN_INPUTS)
+
+$(G125_STAMPS)/source.key: FORCE
+	$(call stage_key,$(RTL) $(wildcard tb/*) $(G125_PATCHES),g125-source $(G125_PATCHES))
+$(G125_STAMPS)/synth.key: $(G125_STAMPS)/source.done FORCE
+	$(call stage_key,$(G125_RTL) $(wildcard $(dir $(SDC))*.sdc) $(wildcard constraints/g125/*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk,$(RTL) $(G125_SDC) $(SYNTH_CMD) $(G125_SYNTH_EFFORT))
+$(G125_STAMPS)/floorplan.key: $(G125_STAMPS)/synth.done FORCE
+	$(call stage_key,$< $(G125_FLOORPLAN_INPUTS),floorplan)
+$(G125_STAMPS)/globalplace.key: $(G125_STAMPS)/floorplan.done FORCE
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl flow/g125/fence.tcl $(GLOBALPLACE_INPUTS),globalplace)
+$(G125_STAMPS)/place.key: $(G125_STAMPS)/globalplace.done FORCE
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) $(PLACE_INPUTS),place)
+$(G125_STAMPS)/cts.key: $(G125_STAMPS)/place.done FORCE
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) flow/g125/cts.tcl $(CTS_INPUTS),cts)
+$(G125_STAMPS)/globalroute.key: $(G125_STAMPS)/cts.done FORCE
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) $(GLOBALROUTE_INPUTS),globalroute)
+$(G125_STAMPS)/route.key: $(G125_STAMPS)/globalroute.done FORCE
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) $(ROUTE_INPUTS),route)
+$(G125_STAMPS)/eco.key: $(G125_STAMPS)/route.done FORCE
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) $(ECO_INPUTS),eco)
+$(G125_STAMPS)/gds.key: $(G125_STAMPS)/eco.done FORCE
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) $(GDS_INPUTS),gds)
+
+g125-source: $(G125_STAMPS)/source.done
+$(G125_STAMPS)/source.done: $(G125_STAMPS)/source.key
+	rm -rf $(G125_SRC) && mkdir -p $(G125_SRC)
+	cp -r rtl tb $(G125_SRC)/
+	for patch in $(G125_PATCHES); do \
+		patch -d $(G125_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cp $< $@
+
+g125-synth: $(G125_STAMPS)/synth.done
+$(G125_STAMPS)/synth.done: $(G125_STAMPS)/synth.key
+	rm -rf $(G125_SYNTH) && mkdir -p $(G125_SYNTH) $(G125_RESULTS) $(G125_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_EFFORT=$(G125_SYNTH_EFFORT) $(SYNTH_CMD) $(G125_SYNTH)/$(DESIGN).v $(G125_SYNTH)/stages \
+		$(abspath $(G125_SDC)) $(G125_RTL) 2>&1 | tee $(G125_SYNTH)/synth.log
+	$(SYNTH_SDC_CHECK) $(G125_SYNTH)/synth.log
+	cp $(G125_SYNTH)/$(DESIGN).v $(G125_RESULTS)/1_2_yosys.v
+	cp $(G125_SDC) $(G125_RESULTS)/1_2_yosys.sdc
+	$(G125_ORFS) do-1_synth
+	cp $< $@
+
+g125-floorplan: $(G125_STAMPS)/floorplan.done
+$(G125_STAMPS)/floorplan.done: $(G125_STAMPS)/floorplan.key
+	$(G125_ORFS) do-floorplan
+	cp $< $@
+
+g125-globalplace: $(G125_STAMPS)/globalplace.done
+$(G125_STAMPS)/globalplace.done: $(G125_STAMPS)/globalplace.key
+	$(G125_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+g125-place: $(G125_STAMPS)/place.done
+$(G125_STAMPS)/place.done: $(G125_STAMPS)/place.key
+	$(G125_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+g125-cts: $(G125_STAMPS)/cts.done
+$(G125_STAMPS)/cts.done: $(G125_STAMPS)/cts.key
+	$(G125_ORFS) do-cts
+	cp $< $@
+
+g125-globalroute: $(G125_STAMPS)/globalroute.done
+$(G125_STAMPS)/globalroute.done: $(G125_STAMPS)/globalroute.key
+	$(G125_ORFS) do-5_1_grt
+	cp $< $@
+
+g125-route: $(G125_STAMPS)/route.done
+$(G125_STAMPS)/route.done: $(G125_STAMPS)/route.key
+	$(G125_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+g125-repair: $(G125_STAMPS)/eco.done
+$(G125_STAMPS)/eco.done: $(G125_STAMPS)/eco.key
+	$(G125_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $< $@
+
+g125: $(G125_STAMPS)/gds.done
+$(G125_STAMPS)/gds.done: $(G125_STAMPS)/gds.key
+	cp $(G125_RESULTS)/5_4_eco.odb $(G125_RESULTS)/5_route.odb
+	$(G125_ORFS) do-finish do-gds
+	CONSTRAINTS_SDC=$(abspath $(G125_SDC)) RESULTS_DIR=$(G125_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(G125_LOGS)/6_port_check.log
+	cp $< $@
+
 # Pictures of a trial at a saved stage: make compact-trial TRIAL_STAGE=3_place (or 5_1_grt),
 # the layout and, after global routing, the congestion map
 TRIAL_STAGE ?= 5_1_grt
@@ -492,6 +602,7 @@ $(CI_DIR)/checks.done: $(STAMPS)/globalplace.done flow/checks.tcl
 # timing model is written in a session of its own, from the functional SDC.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
+VIEW_SDC_DIR ?= constraints
 VIEWS_RESULTS ?= $(ECO2_RESULTS)
 VIEWS_DONE ?= $(STAMPS)/eco2-gds.done
 VIEW_SETUP = RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
@@ -505,11 +616,11 @@ views: $(VIEWS_DONE)
 	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(VIEWS_RESULTS)/6_final.spef > $(VIEWS)/$(DESIGN)_fast.spef
 	for mode in $(VIEW_MODES); do \
 		for corner in $(VIEW_CORNERS); do \
-			MODE_SDC=constraints/$$mode.sdc VIEW_CORNER=$$corner ARRIVAL_FILE=$(VIEWS)/work/arrival_$${mode}_$$corner.txt \
+			MODE_SDC=$(VIEW_SDC_DIR)/$$mode.sdc VIEW_CORNER=$$corner ARRIVAL_FILE=$(VIEWS)/work/arrival_$${mode}_$$corner.txt \
 			$(VIEW_SETUP) $(LAYOUT_CMD) flow/clock_arrival.tcl > $(VIEWS)/work/arrival_$${mode}_$$corner.log 2>&1 || \
 			{ tail $(VIEWS)/work/arrival_$${mode}_$$corner.log; exit 1; }; \
 		done; \
-		MODE=$$mode MODE_SDC=constraints/$$mode.sdc ARRIVAL_DIR=$(VIEWS)/work SDC_OUT=$(VIEWS)/$(DESIGN)_$$mode.sdc \
+		MODE=$$mode MODE_SDC=$(VIEW_SDC_DIR)/$$mode.sdc ARRIVAL_DIR=$(VIEWS)/work SDC_OUT=$(VIEWS)/$(DESIGN)_$$mode.sdc \
 			tclsh flow/mode_sdc.tcl || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
@@ -540,6 +651,30 @@ compact-early: compact-ci-flow eco2-source
 compact-ci: compact-early
 	$(MAKE) floorplan-check LAYOUT=$(COMPACT)
 
+# The grade's views, trial pictures and CI, as the derivative's
+G125_VIEWS := $(G125_DIR)/views
+g125-views: $(G125_STAMPS)/gds.done
+	$(MAKE) views VIEWS_RESULTS=$(G125_RESULTS) VIEWS_DONE=$(G125_STAMPS)/gds.done VIEWS=$(G125_VIEWS) VIEW_SDC_DIR=constraints/g125
+
+g125-trial:
+	$(MAKE) compact-trial COMPACT_RESULTS=$(G125_RESULTS) COMPACT_REPORTS=$(G125_REPORTS) TRIAL_DIR=$(G125_DIR)/trial
+
+g125-ci-flow: $(G125_CI)/checks.done
+$(G125_CI)/checks.done: $(G125_STAMPS)/globalplace.done flow/checks.tcl
+	@mkdir -p $(G125_CI)
+	CONSTRAINTS_SDC=$(abspath $(G125_SDC)) RESULTS_DIR=$(G125_RESULTS) CI_DIR=$(G125_CI) SCAN_CHAIN_LIMIT=904 \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+		$(LAYOUT_CMD) flow/checks.tcl 2>&1 | tee $(G125_CI)/checks.log
+	@grep -q "^Checks: passed" $(G125_CI)/checks.log
+	touch $@
+
+g125-early: g125-ci-flow eco2-source
+	$(SIGNOFF) run signoff/tokay_rpo_125.toml -j $(SIGNOFF_JOBS) --early $(G125_CI)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/g125_early 2>&1 | tee $(G125_DIR)/early.log
+	@tail -1 $(G125_DIR)/early.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
+
+g125-ci: g125-early
+	$(MAKE) floorplan-check LAYOUT=$(G125)
+
 # Timing models against the routed netlist and its parasitics, at every corner. It reads what
 # make views built and builds nothing itself. MODEL_DIR names another folder of models.
 MODEL_CHECK ?= $(BUILD)/model_check
@@ -557,7 +692,7 @@ model-check:
 	done
 	tclsh scripts/model_check.tcl $(MODEL_CHECK) 2>&1 | tee $(MODEL_CHECK)/report.txt
 
-# Layout that the own checks read: release 1.0 (base), 1.1 (eco1) or 1.2 (eco2)
+# Layout that the own checks read: release 1.0 (base), 1.1 (eco1), 1.2 (eco2), 2.0 (compact) or 3.0 (g125)
 LAYOUT ?= base
 ifeq ($(LAYOUT),base)
 CHECK_RESULTS := $(RESULTS)
@@ -612,10 +747,26 @@ CHECK_LOGS := $(COMPACT_LOGS)
 FLOORPLAN_DEF ?= $(COMPACT_CI)/$(DESIGN)_placed.def
 FLOORPLAN_DONE ?= compact-ci-flow
 FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
+else ifeq ($(LAYOUT),$(G125))
+CHECK_RESULTS := $(G125_RESULTS)
+CHECK_DONE := $(G125_STAMPS)/gds.done
+CHECK_OUT := $(G125_DIR)/checks
+CHECK_RTL := $(G125_SRC)/rtl
+CHECK_CONFIG := signoff/tokay_rpo_125.toml
+CHECK_NAME := tokay_rpo_125
+CHECK_SOURCE := $(G125_STAMPS)/source.done
+CHECK_LOGS := $(G125_LOGS)
+CHECK_SDC_DIR := constraints/g125
+OCC_CORE_PERIOD := 8.0
+FLOORPLAN_DEF ?= $(G125_CI)/$(DESIGN)_placed.def
+FLOORPLAN_DONE ?= g125-ci-flow
+FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
 else
-$(error LAYOUT is base, $(ECO), $(ECO2) or $(COMPACT))
+$(error LAYOUT is base, $(ECO), $(ECO2), $(COMPACT) or $(G125))
 endif
 FLOORPLAN_SCRIPT ?= scripts/check_floorplan.tcl
+CHECK_SDC_DIR ?= constraints
+OCC_CORE_PERIOD ?=
 
 # Layout picture, routed if there is a routed layout
 picture:
@@ -663,7 +814,7 @@ xprop-netlist: $(CHECK_DONE)
 
 # Clock controller simulation with pulse widths
 occ: $(CHECK_SOURCE)
-	OCC_OUT=$(CHECK_OUT)/occ RTL_DIR=$(CHECK_RTL) $(OCC_CMD)
+	OCC_OUT=$(CHECK_OUT)/occ RTL_DIR=$(CHECK_RTL) OCC_CORE_PERIOD=$(OCC_CORE_PERIOD) $(OCC_CMD)
 
 # Scan flush through every chain of the final netlist
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -675,17 +826,18 @@ clock-insertion: $(CHECK_DONE)
 	@mkdir -p $(CHECK_OUT)
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
-	DEF_FILE=$(CHECK_RESULTS)/6_final.def SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(CLOCK_SPEF) \
+	DEF_FILE=$(CHECK_RESULTS)/6_final.def SDC_FILE=$(abspath $(CHECK_SDC_DIR)/func.sdc) SPEF_FILE=$(CLOCK_SPEF) \
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(CHECK_OUT)/clock_insertion.txt \
 		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(CHECK_OUT)/clock_insertion.log
 CLOCK_SPEF ?= $(SIGNOFF_OUT)/$(CHECK_NAME)/parasitics/slow_1p08V_125C.spef
 
+PATH_SDC ?= $(CHECK_SDC_DIR)/func.sdc
 # Worst paths of the specification's path classes at the slow corner, on the flow's
 # extraction with the slow RC scaling of the views
 path-report: $(CHECK_DONE)
 	@mkdir -p $(CHECK_OUT)
 	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(CHECK_RESULTS)/6_final.spef > $(CHECK_OUT)/slow.spef
-	DEF_FILE=$(CHECK_RESULTS)/6_final.def SPEF_FILE=$(CHECK_OUT)/slow.spef REPORT_FILE=$(CHECK_OUT)/paths.txt \
+	DEF_FILE=$(CHECK_RESULTS)/6_final.def SPEF_FILE=$(CHECK_OUT)/slow.spef REPORT_FILE=$(CHECK_OUT)/paths.txt PATH_SDC=$(PATH_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
 		openroad -no_init -no_splash -exit scripts/path_report.tcl 2>&1 | tee $(CHECK_OUT)/path_report.log
 	@grep -q "^Paths: written" $(CHECK_OUT)/path_report.log
@@ -694,7 +846,7 @@ path-report: $(CHECK_DONE)
 # Static drop of the routed grid at the typical corner, fed at the ends of the supply pins
 ir-drop: $(CHECK_DONE)
 	@mkdir -p $(CHECK_OUT)
-	CONSTRAINTS_SDC=$(abspath $(VIEWS_SDC)) RESULTS_DIR=$(CHECK_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CONSTRAINTS_SDC=$(abspath $(CHECK_SDC_DIR)/func.sdc) RESULTS_DIR=$(CHECK_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
 		$(LAYOUT_CMD) flow/ir_drop.tcl 2>&1 | tee $(CHECK_OUT)/ir_drop.log
 
@@ -706,10 +858,10 @@ mutant-proofs:
 # own scripts on each. Every check runs even after one fails; the target then fails and
 # names each failed check. Only SIGNOFF PASS counts as a pass of the command.
 SIGNOFF_CHECKS := signoff-run clock-insertion ir-drop scan-shift xprop xprop-netlist occ floorplan-check-final
-SIGNOFF_LAYOUTS := base $(ECO) $(ECO2) $(COMPACT)
+SIGNOFF_LAYOUTS := base $(ECO) $(ECO2) $(COMPACT) $(G125)
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds eco eco2 views compact compact-views
+	$(MAKE) gds eco eco2 views compact compact-views g125 g125-views
 	for layout in $(SIGNOFF_LAYOUTS); do $(MAKE) picture LAYOUT=$$layout || exit 1; done
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -720,12 +872,14 @@ signoff:
 	$(MAKE) model-check || failed="$$failed model-check($(ECO2))"; \
 	$(MAKE) model-check VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS=$(COMPACT_VIEWS) MODEL_DIR=$(COMPACT_VIEWS) \
 		MODEL_CHECK=$(COMPACT_DIR)/model_check || failed="$$failed model-check($(COMPACT))"; \
+	$(MAKE) model-check VIEWS_RESULTS=$(G125_RESULTS) VIEWS=$(G125_VIEWS) MODEL_DIR=$(G125_VIEWS) \
+		MODEL_CHECK=$(G125_DIR)/model_check || failed="$$failed model-check($(G125))"; \
 	$(MAKE) mutant-proofs || failed="$$failed mutant-proofs"; \
 	if [ -n "$$failed" ]; then \
 		echo "sign-off FAILED:$$failed"; \
 		exit 1; \
 	fi; \
-	echo "sign-off PASSED: SIGNOFF PASS on base, $(ECO), $(ECO2) and $(COMPACT), and every own check on each"
+	echo "sign-off PASSED: SIGNOFF PASS on base, $(ECO), $(ECO2), $(COMPACT) and $(G125), and every own check on each"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
@@ -734,6 +888,6 @@ signoff-run:
 	@tail -1 $(CHECK_OUT)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
 
 clean:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(ECO_DIR) $(ECO2_DIR) $(COMPACT_DIR) $(BUILD)/$(ECO) $(BUILD)/$(ECO2) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
+	rm -rf $(FLOW_WORK) $(VIEWS) $(ECO_DIR) $(ECO2_DIR) $(COMPACT_DIR) $(G125_DIR) $(BUILD)/$(ECO) $(BUILD)/$(ECO2) $(BUILD)/equivalence $(BUILD)/tokay_rpo.png
 
 FORCE:

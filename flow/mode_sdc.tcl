@@ -34,7 +34,7 @@ proc inline {path} {
             error "$path sources $source, which is not a constraints file"
         }
         lappend lines "" {*}[inline $source] ""
-        if {$source eq "constraints/clocks.sdc"} {
+        if {[file tail $source] eq "clocks.sdc"} {
             lappend lines "# Routed clock trees" "set_propagated_clock \[all_clocks\]" ""
         }
     }

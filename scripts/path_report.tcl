@@ -1,6 +1,7 @@
 # Worst paths of the named path classes on a routed layout at the slow corner, for the
 # specification's timing budgets: openroad -exit scripts/path_report.tcl
-# Inputs by environment: DEF_FILE, SPEF_FILE, REPORT_FILE, PLATFORM_DIR, SRAM_DIR, MACROS
+# Inputs by environment: DEF_FILE, SPEF_FILE, REPORT_FILE, PLATFORM_DIR, SRAM_DIR, MACROS,
+# and PATH_SDC, the functional mode's constraints (constraints/func.sdc if unset)
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
@@ -16,7 +17,11 @@ read_def $::env(DEF_FILE)
 read_spef $::env(SPEF_FILE)
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+if {[info exists ::env(PATH_SDC)]} {
+  read_sdc $::env(PATH_SDC)
+} else {
+  read_sdc constraints/func.sdc
+}
 set_propagated_clock [all_clocks]
 
 # The specification's 5% on-chip variation
@@ -42,7 +47,9 @@ set classes [list \
   bank_read [macro_pins u_stage.u_bank*.u_mem] [get_pins -quiet -of_objects [flops u_stage.capture*] -filter "direction == input"] \
   capture_to_read_mux [flops u_stage.capture*] [flops u_stage.read_data*] \
   read_mux_to_fifo [flops u_stage.read_data*] [get_pins -quiet u_link_fifo.u_fifo_*.u_mem/A_DIN*] \
+  ring_read_mux [all_registers -clock_pins] [get_pins -quiet -of_objects [flops u_ring.holding*] -filter "direction == input"] \
   seek_lookup [flops u_sched.g_lane*.u_lane.stage1_distance*] [all_registers -data_pins] \
+  segment_select [flops u_sched.u_table.active_*] [all_registers -data_pins] \
   lane_to_min_reduce [flops u_sched.g_lane*] [get_pins -quiet -of_objects [flops u_sched.u_reduce*] -filter "direction == input"] \
   descriptor_read [macro_pins u_sched.u_store.u_desc.u_mem] [all_registers -data_pins] \
   dispatch_ports [all_registers -clock_pins] [get_ports disp_*] \

@@ -33,6 +33,10 @@ module occ_tb;
     wire core_out;
     wire link_out;
 
+    real    core_period;
+    integer core_period_ps;
+    real    core_high;
+    real    core_low;
     real core_phase;
     real link_phase;
     real half_period [0:1];
@@ -46,6 +50,10 @@ module occ_tb;
     real    first_capture_rise [0:1];
     real    last_capture_rise [0:1];
     real    scan_en_fall;
+    integer pulse_count [0:1][1:2];
+    real    pulse_min [0:1][1:2];
+    real    pulse_max [0:1][1:2];
+    integer extra_pulses [0:1];
     integer window_pulses [0:1];
     reg     source_pending [0:1];
     reg     source_armed [0:1];
@@ -94,16 +102,36 @@ module occ_tb;
         .clk_out        (link_out)
     );
 
-    // Functional clocks at a random phase, 8.695 ns and 6.666 ns
+    // Functional clocks at a random phase, the core period from +core_period_ns (8.695 ns by
+    // default) and 6.666 ns. The core settings are made here, ahead of the phase, so that the
+    // order of the $urandom calls and hence every seed stays as it was.
     initial begin
+        if (!$value$plusargs("core_period_ns=%f", core_period)) begin
+            core_period = 8.695;
+        end
+        core_period_ps = $rtoi(core_period * 1000.0 + 0.5);
+        if (core_period_ps < 2) begin
+            $fatal(1, "core period of %0.3f ns", core_period);
+        end
+        core_period = core_period_ps / 1000.0;
+
+        // The odd picosecond goes to the low half, as in the 4.347/4.348 ns clock this replaces
+        core_high = (core_period_ps / 2) / 1000.0;
+        core_low = (core_period_ps - core_period_ps / 2) / 1000.0;
+        half_period[CORE] = core_period / 2.0;
+
+        // 105 ns at 8.695 ns is not exactly twelve periods (104.34 ns), so we scale the 105 ns
+        // window with the period and keep it at 105 ns by default.
+        shortest_window[CORE] = $rtoi(105.0 * core_period / 8.695 * 1000.0 + 0.5) / 1000.0;
+
         clk_core = 1'b0;
-        core_phase = $urandom % 8695 / 1000.0;
+        core_phase = $urandom % core_period_ps / 1000.0;
         #(core_phase);
         forever begin
             clk_core = 1'b1;
-            #4.347;
+            #(core_high);
             clk_core = 1'b0;
-            #4.348;
+            #(core_low);
         end
     end
 
@@ -173,6 +201,39 @@ module occ_tb;
         end
     endtask
 
+    // Capture pulse widths by position in the window
+    task capture_pulse(input integer domain, input integer position, input real width);
+        begin
+            if (position < 1 || position > 2) begin
+                extra_pulses[domain] = extra_pulses[domain] + 1;
+            end else begin
+                if (pulse_count[domain][position] == 0 || width < pulse_min[domain][position]) begin
+                    pulse_min[domain][position] = width;
+                end
+                if (pulse_count[domain][position] == 0 || width > pulse_max[domain][position]) begin
+                    pulse_max[domain][position] = width;
+                end
+                pulse_count[domain][position] = pulse_count[domain][position] + 1;
+            end
+        end
+    endtask
+
+    task print_capture_pulses(input integer domain);
+        integer position;
+        begin
+            $write("capture pulses after scan_en falls, %4s:", domain == CORE ? "core" : "link");
+            for (position = 1; position <= 2; position = position + 1) begin
+                if (pulse_count[domain][position] > 0) begin
+                    $write(" %s %0d x %0.3f..%0.3f ns,", position == 1 ? "first" : "second", pulse_count[domain][position],
+                           pulse_min[domain][position], pulse_max[domain][position]);
+                end else begin
+                    $write(" %s none,", position == 1 ? "first" : "second");
+                end
+            end
+            $display(" later %0d", extra_pulses[domain]);
+        end
+    endtask
+
     // Output edges
     task output_edge(input integer domain, input value);
         real now;
@@ -209,6 +270,9 @@ module occ_tb;
             end else begin
                 if (level_known[domain] && rise_bucket[domain] != IGNORE) begin
                     record(domain, rise_bucket[domain], 1'b1, now - last_rise[domain]);
+                    if (rise_bucket[domain] != SHIFT && rise_bucket[domain] != FUNCTIONAL) begin
+                        capture_pulse(domain, window_pulses[domain], now - last_rise[domain]);
+                    end
                 end
                 last_fall[domain] = now;
                 level_known[domain] = 1'b1;
@@ -360,7 +424,7 @@ module occ_tb;
             case (case_index)
                 SHIFT: case_name = "shift";
                 SELECTED: case_name = "capture, 120 ns window";
-                SHORTEST: case_name = domain == CORE ? "capture, 105 ns window" : "capture, 80 ns window";
+                SHORTEST: $sformat(case_name, "capture, %0g ns window", shortest_window[domain]);
                 EARLY: case_name = "scan_en back at 40 ns";
                 EARLY_RESUME: case_name = "scan_en at 40, clk_scan at 58 ns";
                 OTHER: case_name = "other domain selected";
@@ -406,11 +470,12 @@ module occ_tb;
     // Stimulus
     initial begin
         failures = 0;
-        half_period[CORE] = 8.695 / 2.0;
         half_period[LINK] = 6.666 / 2.0;
-        shortest_window[CORE] = 105.0;
         shortest_window[LINK] = 80.0;
         for (d = 0; d < 2; d = d + 1) begin
+            pulse_count[d][1] = 0;
+            pulse_count[d][2] = 0;
+            extra_pulses[d] = 0;
             bucket[d] = IGNORE;
             rise_bucket[d] = IGNORE;
             level_known[d] = 1'b0;
@@ -478,7 +543,10 @@ module occ_tb;
         set_bucket(CORE, IGNORE);
         set_bucket(LINK, IGNORE);
 
+        $display("core period %0.3f ns", core_period);
         $display("clock phases: core %0.3f ns, link %0.3f ns", core_phase, link_phase);
+        print_capture_pulses(CORE);
+        print_capture_pulses(LINK);
         $display("| mode | %32s | windows |   each | expected |     seen | high min | high max |  low min |  low max |", "case");
         for (d = 0; d < 2; d = d + 1) begin
             for (c = 0; c < CASES; c = c + 1) begin

@@ -1,0 +1,38 @@
+# Scan shift mode of the 125 MHz grade
+source constraints/g125/clocks.sdc
+
+# Test mode, scan enable high
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Clock controllers
+# The select follows each controller's state, which shows the gate closed throughout shift, so
+# both muxes pass clk_scan. The state comes from flops, so the select is held here by hand.
+set_case_analysis 0 [get_pins u_occ_core*u_mux*u_cell/S]
+set_case_analysis 0 [get_pins u_occ_link*u_mux*u_cell/S]
+
+# Port budgets
+# The core and link registers shift on clk_scan, so their ports keep their budgets against it.
+source /opt/signoff/sdc.tcl
+set core_port_clock clk_scan
+set link_port_clock clk_scan
+source constraints/core_ports.sdc
+source constraints/link_ports.sdc
+source constraints/ring_ports.sdc
+
+# Scan ports
+# Chains 0 to 6 shift on clk_scan through the controllers. Chain 7 is the ring chain, which the
+# tester shifts on clk_ring.
+set scan_clock [at_mean_arrival clk_scan]
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$scan_clock -max 16.0 $scan_inputs
+set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
+set_output_delay {*}$scan_clock -max 16.0 $scan_outputs
+set_output_delay {*}$scan_clock -min 0.0 $scan_outputs
+set_input_delay {*}$ring_clock -max 16.0 [get_ports scan_in[7]]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$ring_clock -max 16.0 [get_ports scan_out[7]]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[7]]
+
+source constraints/crossings.sdc

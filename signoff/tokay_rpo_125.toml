@@ -1,0 +1,144 @@
+# Release 3.0, the 125 MHz grade: release 2.0's function and outline with clk_core at 8.0 ns
+include = ["signoff/tokay_rpo_125.limits.toml"]
+design = "eco/design125.json"
+
+# Nine SRAMs and about 42,000 cells after scan, repair and spares
+patience = 4
+
+[files]
+synth = "build/g125/synth/tokay_rpo.v"
+def = "build/g125/results/ihp-sg13g2/tokay_rpo/g125/6_final.def"
+gds = "build/g125/results/ihp-sg13g2/tokay_rpo/g125/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/g125/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/g125/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/g125/capture.sdc"]
+
+# Functional ports in shift
+# Their registers shift on clk_scan, so the ports keep their budgets against it.
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["servo_*", "disp_*", "fmt_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the eight chains after global placement"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken only into two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "no test bypass: the reset synchronizers' first stages are scan flops whose scan multiplexer is inside the cell"
+
+# Link FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.read_gray", "u_link_fifo.desc_read_gray"]
+reason = "Gray-coded read pointers of the word FIFO and the descriptor queue into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.desc_write_gray"]
+reason = "Gray-coded write pointer of the descriptor queue into the link clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.desc_tag_store", "u_link_fifo.desc_words_store", "u_link_fifo.desc_abort_store"]
+reason = "frame descriptors, read on the link clock only once the synchronized write pointer shows the entry written"
+
+# Register ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "four-phase request from the ring clock into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge"]
+reason = "four-phase acknowledge from the core clock into the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data"]
+reason = "request fields, held from request to acknowledge and copied in the core clock after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.holding"]
+reason = "read data, loaded before the acknowledge rises and held until the synchronized request falls"
+
+# Clock controllers
+[[crossing]]
+scheme = "other"
+from = ["u_capture_select.field"]
+reason = "capture domain select, loaded only in shift and static through capture; each controller reads it only after its own synchronized scan enable has fallen, at least two functional cycles after the last shift edge"
+
+[decks]
+extra_rules = false
+
+# Headroom for later metal-only fixes, as in the ECO configurations
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+# Committed views
+# make g125-views writes them from the grade's layout, and the copies in views/g125/ must
+# match them.
+[[rebuilt]]
+committed = "views/g125/tokay_rpo.lef"
+built = "build/g125/views/tokay_rpo.lef"
+
+[[rebuilt]]
+committed = "views/g125/tokay_rpo_*.lib"
+built = "build/g125/views/tokay_rpo_*.lib"
+
+[[rebuilt]]
+committed = "views/g125/tokay_rpo_*.sdc"
+built = "build/g125/views/tokay_rpo_*.sdc"
