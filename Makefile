@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan globalplace place cts globalroute route repair gds views ci-flow ci equivalence picture clean FORCE
 .PHONY: eco eco-source eco-synth eco-bench mutant-proofs eco2 eco2-source eco2-synth eco2-bench eco2-picture
-PHONY_G125 := g125 g125-views g125-trial g125-ci g125-ci-flow g125-early g125-source g125-synth g125-floorplan g125-globalplace g125-place g125-cts g125-globalroute g125-route g125-repair
+PHONY_G125 := g125 g125-full-drc g125-views g125-trial g125-ci g125-ci-flow g125-early g125-source g125-synth g125-floorplan g125-globalplace g125-place g125-cts g125-globalroute g125-route g125-repair
 .PHONY: $(PHONY_G125)
 .PHONY: compact compact-views compact-trial compact-ci compact-ci-flow compact-early compact-source compact-synth compact-floorplan compact-globalplace compact-place compact-cts compact-globalroute compact-route compact-repair
 .PHONY: path-report bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
@@ -674,6 +674,14 @@ g125-early: g125-ci-flow eco2-source
 
 g125-ci: g125-early
 	$(MAKE) floorplan-check LAYOUT=$(G125)
+
+# The kit's extra DRC rules on the grade's layout, once and outside make signoff: the grade's
+# configuration with extra_rules on, drc alone
+g125-full-drc: $(G125_STAMPS)/gds.done
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tokay_rpo_125.toml > $(G125_DIR)/full_drc.toml
+	grep -q "^extra_rules = true$$" $(G125_DIR)/full_drc.toml
+	$(SIGNOFF) run $(G125_DIR)/full_drc.toml -j 4 --only drc --out $(SIGNOFF_OUT)/g125_full_drc 2>&1 | tee $(G125_DIR)/full_drc.log
+	@grep -q "^PASS  drc" $(G125_DIR)/full_drc.log
 
 # Timing models against the routed netlist and its parasitics, at every corner. It reads what
 # make views built and builds nothing itself. MODEL_DIR names another folder of models.

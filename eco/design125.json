@@ -94,7 +94,8 @@
       "+test=reset_sweep +seed=9 +period_ns=8.0",
       "+test=reset_random +seed=10 +period_ns=8.0",
       "+test=segments +seed=11 +period_ns=8.0",
-      "+test=queue +seed=12 +period_ns=8.0"
+      "+test=queue +seed=12 +period_ns=8.0",
+      "+test=decision +seed=2 +period_ns=8.0"
     ]
   },
   "spec": "doc/spec.rst",

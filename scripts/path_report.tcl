@@ -50,11 +50,14 @@ set classes [list \
   ring_read_mux [all_registers -clock_pins] [get_pins -quiet -of_objects [flops u_ring.holding*] -filter "direction == input"] \
   seek_lookup [flops u_sched.g_lane*.u_lane.stage1_distance*] [all_registers -data_pins] \
   segment_select [flops u_sched.u_table.active_*] [all_registers -data_pins] \
+  lane_arithmetic [flops u_sched.u_table.*] [get_pins -quiet -of_objects [flops u_sched.g_lane*] -filter "direction == input"] \
   lane_to_min_reduce [flops u_sched.g_lane*] [get_pins -quiet -of_objects [flops u_sched.u_reduce*] -filter "direction == input"] \
   descriptor_read [macro_pins u_sched.u_store.u_desc.u_mem] [all_registers -data_pins] \
   dispatch_ports [all_registers -clock_pins] [get_ports disp_*] \
   servo_ports [get_ports servo_*] [all_registers -data_pins] \
   command_ports [get_ports cmd_*] [all_registers -data_pins] \
+  command_ready [all_registers -clock_pins] [get_ports cmd_ready] \
+  formatter_ports [get_ports fmt_*] [concat [all_registers -data_pins] [get_pins -quiet u_stage.u_bank*.u_mem/A_DIN*]] \
   link_ports [all_registers -clock_pins] [get_ports link_*] \
 ]
 
