@@ -17,7 +17,3 @@ export RING_BUS_Y1 = 1160
 # Repair margin: sign-off timed the long wires of the ring node's read mux about 0.25 ns
 # slower than the flow's own extraction, so every repair works to 0.3 ns of setup slack.
 export SETUP_SLACK_MARGIN = 0.3
-
-# Pins at release 2.0's places, from its committed abstract, so that the grade keeps its
-# footprint
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/g125/pins.tcl

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.600 clk_link 1.131 clk_ring 0.351 clk_scan 1.448}
-        array set late_arrival {clk_core 1.768 clk_link 1.250 clk_ring 0.388 clk_scan 1.601}
+        array set early_arrival {clk_core 1.618 clk_link 1.139 clk_ring 0.393 clk_scan 1.505}
+        array set late_arrival {clk_core 1.788 clk_link 1.259 clk_ring 0.434 clk_scan 1.663}
     }
     typ {
-        array set early_arrival {clk_core 0.998 clk_link 0.700 clk_ring 0.219 clk_scan 0.906}
-        array set late_arrival {clk_core 1.103 clk_link 0.774 clk_ring 0.242 clk_scan 1.002}
+        array set early_arrival {clk_core 1.008 clk_link 0.713 clk_ring 0.246 clk_scan 0.935}
+        array set late_arrival {clk_core 1.114 clk_link 0.789 clk_ring 0.272 clk_scan 1.034}
     }
     fast {
-        array set early_arrival {clk_core 0.661 clk_link 0.459 clk_ring 0.147 clk_scan 0.604}
-        array set late_arrival {clk_core 0.731 clk_link 0.507 clk_ring 0.162 clk_scan 0.667}
+        array set early_arrival {clk_core 0.665 clk_link 0.471 clk_ring 0.166 clk_scan 0.622}
+        array set late_arrival {clk_core 0.735 clk_link 0.521 clk_ring 0.183 clk_scan 0.688}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.572 clk_link 1.105 clk_ring 0.351 clk_scan 1.460}
-        array set late_arrival {clk_core 1.737 clk_link 1.221 clk_ring 0.388 clk_scan 1.614}
+        array set early_arrival {clk_core 1.617 clk_link 1.102 clk_ring 0.393 clk_scan 1.484}
+        array set late_arrival {clk_core 1.788 clk_link 1.218 clk_ring 0.434 clk_scan 1.640}
     }
     typ {
-        array set early_arrival {clk_core 0.977 clk_link 0.688 clk_ring 0.219 clk_scan 0.909}
-        array set late_arrival {clk_core 1.080 clk_link 0.760 clk_ring 0.242 clk_scan 1.004}
+        array set early_arrival {clk_core 1.005 clk_link 0.685 clk_ring 0.246 clk_scan 0.923}
+        array set late_arrival {clk_core 1.111 clk_link 0.758 clk_ring 0.272 clk_scan 1.020}
     }
     fast {
-        array set early_arrival {clk_core 0.647 clk_link 0.454 clk_ring 0.147 clk_scan 0.600}
-        array set late_arrival {clk_core 0.715 clk_link 0.502 clk_ring 0.162 clk_scan 0.664}
+        array set early_arrival {clk_core 0.673 clk_link 0.450 clk_ring 0.166 clk_scan 0.607}
+        array set late_arrival {clk_core 0.743 clk_link 0.497 clk_ring 0.183 clk_scan 0.671}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
