@@ -556,3 +556,160 @@ those of run compact-floorplan.
        channel lies within about 200 um of a group in the spine. One group in each channel
        was tried (trial 7) and read more overflow.
      - floorplan check (spares); run compact-floorplan, trial 7
+
+125 MHz grade
+=============
+
+The 125 MHz grade of release 3.0 was reviewed from the requirements and the specification's
+section "125 MHz grade" alone, as first written, with its table of the release 2.0 layout
+under the 8.0 ns constraints. The reviewer worked the ring node's read mux into
+``u_ring.holding`` in each mode and corner, the seek lookup and multiply in one cycle with
+the decision loop at 21 of 21 cycles, a command input with 3.65 ns and a south output with
+4.5 ns inside the block, at-speed capture at 125 MHz with shift at 25 MHz, and hold at the
+fast corner after any useful skew. The trials are those of run g125-closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-57
+     - high
+     - The 0.3 ns repair margin was set from a 0.25 ns gap between the flow and sign-off,
+       but the section's own figures (-0.224 ns by the path report, -0.258 ns by sign-off)
+       show 0.034 ns. If the gap were 0.25 ns, the margin would leave about +0.05 ns.
+     - Fixed in the text: the 0.25 ns is between the flow's own final timing (+0.28 ns) and
+       sign-off (+0.026 ns) on trial 2, and the path report's scaled extraction stays within
+       about 0.03 ns of sign-off. The closed layout reads +0.332 ns on the path and +0.228 ns
+       worst.
+     - run g125-closure, trials 2 and 4; grade sign-off
+   * - DR-58
+     - medium
+     - "Every path class must close with the pipeline as it is" is too broad. The ring read
+       lies outside the decision loop, and could take a stage, a two-cycle path or useful
+       skew.
+     - Fixed in the text: only the loop's classes are bound by the 21 cycles. A stage in
+       the ring read would move edges that the bench judges (held reads, the copy edge), so
+       it stays the last resort, and it was not needed.
+     - run g125-closure; bench run held_reads,decision
+   * - DR-59
+     - medium
+     - The fence's position, size and distances to the decoder groups were not given, and it
+       might lengthen the lane paths.
+     - Fixed in the text: the fence is 100 x 100 um at x 560 to 660, y 1,060 to 1,160 um,
+       with the register groups' medians given. Trial 3 measured it before sizing: the ring
+       path moved +0.03 ns, the lane classes by placement noise only (-0.08 to +0.13 ns).
+       The floorplan check does not yet check this fence.
+     - run g125-closure, trial 3
+   * - DR-60
+     - medium
+     - Only func and capture at the slow corner were stated for the ring mux; shift and the
+       fast-corner hold after upsizing were missing.
+     - Fixed in the text: the Result table gives setup and hold of each mode and corner.
+       In shift the core registers run at 40 ns (+3.876 ns worst), and fast hold is
+       +0.108 ns worst.
+     - grade sign-off, slack
+   * - DR-61
+     - medium
+     - Synthesis effort was the only fix for the lane classes, with no fallback and no rule
+       for "faster".
+     - Fixed in the text: synthesis keeps the build that rates faster by its own layout
+       estimate, and a carry-save arrival sum completed in the lane-to-``min_reduce`` stage
+       is named as the fallback that adds no cycle. It was not needed.
+     - run g125-closure, trial 4; bench run decision (21 cycles)
+   * - DR-62
+     - medium
+     - Only endpoints below zero were treated, not those below the +0.1 ns goal (the lane
+       product at +0.010 ns, the bank read at +0.208 ns in the path report).
+     - Fixed by the closure: no endpoint of any mode or corner is under +0.1 ns on the
+       chosen layout. The bank read reads +0.584 ns there.
+     - grade sign-off, goals
+   * - DR-63
+     - medium
+     - The south output figure left out the 0.24 ns uncertainty, and neither port figure
+       named OCV or the port register's offset from the mean arrival.
+     - Fixed in the text: the edge table has a column after uncertainty (3.41 and 4.26 ns),
+       and the offset is given from sign-off's port skew (0.09 ns at most against 0.5 ns).
+     - grade sign-off, clocks (port skew) and slack
+   * - DR-64
+     - medium
+     - The section did not say how "mean clock arrival" is expressed in the constraints or
+       whether the views use the same reference.
+     - Fixed in the text: the constraints take the measured mean arrival from the layout,
+       and the views' SDC carry it per corner.
+     - model check of the grade's views (within 25 ps)
+   * - DR-65
+     - medium
+     - The path table had no class for the command ready output or the formatter data.
+     - Fixed: ``make path-report`` has both classes (+0.502 and +0.871 ns on release 2.0 at
+       8.0 ns, +0.917 and +1.220 ns on the chosen layout).
+     - make path-report
+   * - DR-66
+     - low
+     - The 96 ns capture window had no start or end and is no whole number of scan periods.
+     - Fixed in the text: from the fall of ``scan_en`` to its rise, twelve periods of each
+       domain, so three ``clk_scan`` periods (120 ns) serve both.
+     - controller simulation at 8.0 ns
+   * - DR-67
+     - low
+     - The controller simulation had no stated pass limits or phase sweep, and the link
+       controller was not named.
+     - Fixed in the text: both controllers, eight seeds of random clock phases and
+       ``scan_en`` timing, exactly two pulses within 50 ps of the functional high time, and
+       no runt in shift. The third-pulse fault fails it at 8.0 ns.
+     - make occ LAYOUT=g125; tests/faults/occ_third_pulse.patch
+   * - DR-68
+     - low
+     - The clock table lacked ``clk_ring``, left "free, bounds only" unexplained, and did not
+       say that each domain captures in patterns of its own.
+     - Fixed in the text. The controllers' own paths are timed by sign-off in every mode and
+       are not a path class of their own.
+     - grade sign-off, slack and clocks
+   * - DR-69
+     - medium
+     - Hold was called unchanged by the period, but the grade rebuilds the layout, release
+       2.0's hold was only 27 ps over the goal, and no skew figure was given.
+     - Fixed in the text: no useful skew, the tree builder's 0.45 ns bound and the same
+       repair margin. The chosen layout holds +0.108 ns, with 0.251 ns of skew by sign-off
+       and 0.472 ns over ``clk_core``'s flops and SRAMs by the clock script.
+     - grade sign-off; make clock-insertion LAYOUT=g125
+   * - DR-70
+     - medium
+     - Closure was claimed with only the "before" figures shown.
+     - Fixed: the section has a Result part, and run g125-closure has every trial.
+     - run g125-closure
+   * - DR-71
+     - medium
+     - Harder synthesis, sizing and a fence add area in a fixed die, and no area or
+       utilization was given.
+     - Fixed in the text: 731,118 um2 of cells, 72.4% against 71.9%. The floorplan check
+       passes on the placed (in CI) and final designs.
+     - floorplan check of the grade
+   * - DR-72
+     - medium
+     - The drop rises with the core clock, and no figure was given at 8.0 ns.
+     - Fixed in the text: 1.22 mV (0.10%) by sign-off on the 8.0 ns workload and 4.89 mV
+       (0.41%) by the strap-end script.
+     - grade sign-off, ir; make ir-drop LAYOUT=g125
+   * - DR-73
+     - low
+     - "Only the period and uncertainty change" contradicted the transition target.
+     - Fixed in the text.
+     - constraints/g125
+   * - DR-74
+     - low
+     - The bench was called release 1.2's, with no word on the patches' runs or the stream
+       rate it expects.
+     - Fixed in the text: the locked bench carries both patches' runs, and at 8.0 ns its
+       formatter delivers 31.25 M words/s, the locked limit.
+     - grade sign-off, bench (stream 31.25)
+   * - DR-75
+     - low
+     - "7.76 ns less 5% of the path" left out the setup time and the clock branches' derate,
+       and "scaled as the slow views are" was unclear.
+     - Fixed in the text.
+     - \-

@@ -1184,3 +1184,220 @@ spare cells              added by ECO 1 after routing        placed with the des
 rails                    extended to the core ring           end at their rows
 utilization              56% at the start                    72% (die goal in its place)
 =======================  ==================================  ==================================
+
+125 MHz grade
+=============
+
+Release 3.0 is release 2.0 with ``clk_core`` at 125 MHz (8.0 ns), for a formatter whose outer
+zone delivers 31.25 M 64-bit words/s, a quarter of the core clock. The function, the patched
+RTL copy (``eco/readback.patch`` and ``eco/reset_seen.patch`` on the frozen RTL), LANES = 3,
+the decision bound of 21 cycles, the die goal of 2,760,000 um2 and every other limit stay as
+in release 2.0: ``clk_link``, ``clk_ring`` and ``clk_scan``, the port budgets in ns,
+insertion, skew, layers and the drop. ``make g125`` copies and patches the sources as ``make
+compact`` does, synthesizes them at 8.0 ns and lays them out as their own flow variant
+(flow/g125, which adds to flow/compact) in build/g125. The constraints are in
+constraints/g125. They are the block's files with the core period at 8.0 ns and its setup
+uncertainty at 0.24 ns, and the flow's own file also asks for 1.0 ns transitions. The grade
+has its own sign-off configuration (signoff/tokay_rpo_125.toml). It runs the locked bench,
+which carries both patches' runs, with the design file eco/design125.json: release 2.0's
+twelve runs at the bench's own period option ``+period_ns=8.0``, and a thirteenth run of the
+decision test alone. At 8.0 ns the bench's formatter delivers a word every four core cycles,
+31.25 M words/s, which is the locked stream limit. The goals are +0.1 ns setup and +0.05 ns
+hold, as for release 2.0.
+
+The decision loop uses all of its 21 cycles at LANES = 3 (10 + 32/3, rounded up), and each
+decision starts from the previous winner's end position, so no stage can be added to it
+(at LANES = 4 the bound is 18 of 18, so no lane count frees a cycle). The seek lookup, the
+segment select and the lane arithmetic must therefore close at 8.0 ns with the pipeline as it
+is, and LANES stays 3. A decision now takes 168 ns instead of 182.6 ns. The paths outside the
+loop, such as the ring node's read, could take another core cycle, but the bench predicts
+the ring's outcomes edge by edge (held reads, the COMMIT copy edge), so that too would change
+a judged cycle and is kept as the last resort.
+
+Clock budget
+------------
+
+=======================  ====================  =====================  =====================
+Item                     func                  capture                shift
+=======================  ====================  =====================  =====================
+``clk_core`` period      8.0 ns                8.0 ns, two pulses     held; the core
+                                               through the core       registers shift on
+                                               controller             ``clk_scan``
+setup uncertainty        0.24 ns               0.24 ns                1.2 ns on ``clk_scan``
+hold uncertainty         0.05 ns               0.05 ns                0.05 ns
+OCV                      5% late and early     5% late and early      5% late and early
+register to register     7.76 ns, less the     as func                40 ns less 1.2 ns
+                         setup time and 5% of
+                         the data path and of
+                         the uncommon clock
+                         branches
+``clk_link``             6.666 ns, unchanged   6.666 ns, two pulses   held
+``clk_ring``             40 ns, unchanged      40 ns, unchanged       40 ns, shifts the
+                                                                      ring chain
+``clk_scan``             times only the scan   as func                40 ns (25 MHz),
+                         ports, under 6.0 ns                          unchanged
+                         max-delay bounds
+=======================  ====================  =====================  =====================
+
+In capture mode each controller passes two pulses of its functional clock once its
+synchronized ``scan_en`` has fallen, so the core's capture pair runs at 125 MHz, 4.0 ns high,
+and its paths are timed as in func. Each domain's capture is a pattern of its own, with the
+other domain's controller holding its gate closed, and the crossings are not timed in
+capture. The controllers' own logic is clocked by the functional clock, so their
+synchronizer and state step take two and one periods of 8.0 ns. The capture pulses therefore
+come by the fifth functional edge after ``scan_en`` falls, 40 ns at 8.0 ns against 43.5 ns
+before. The tester's capture window, from the fall of ``scan_en`` to its rise, must hold
+twelve periods of each domain, 96 ns for the core and 80 ns for the link, so three
+``clk_scan`` periods (120 ns) serve both. The controller simulation (``make occ
+LAYOUT=g125``) runs both controllers with the core at 8.0 ns, over eight seeds that draw the
+clock phases and the ``scan_en`` timing at random. It fails unless each capture gives exactly
+two pulses, each within 50 ps of the functional high time (4.0 ns for the core, 3.333 ns for
+the link), and unless shift passes ``clk_scan`` without a runt. Shift stays at 25 MHz through
+the clock muxes, with its ``clk_scan`` budgets unchanged.
+
+Time inside the block
+---------------------
+
+The port budgets are given in ns against the mean clock arrival at the block's registers,
+so a faster clock leaves less of the period inside the block. The constraints take that
+arrival from the layout (the sign-off helper's ``at_mean_arrival``), and the views' SDC carry
+the measured arrival per corner, so a chip sees the same reference. The setup uncertainty,
+the OCV of the internal part and a register's offset from the mean arrival come out of the
+figure below.
+
+======  ==============================  ==========  ==========  ===========  ===========  ===========
+Edge    Ports                           Clock       Outside     Inside at    Inside at    Less 0.24
+                                                                8.695 ns     8.0 ns       ns
+======  ==============================  ==========  ==========  ===========  ===========  ===========
+West    ``cmd_*``                       clk_core    4.35 ns     4.345 ns     3.65 ns      3.41 ns
+South   ``servo_*``, ``disp_*``,        clk_core    3.5 ns      5.195 ns     4.5 ns       4.26 ns
+        ``fmt_*``
+East    ``link_*``                      clk_link    3.0 ns      3.666 ns     3.666 ns     3.466 ns
+West    ``ring_*``                      clk_ring    16.0 ns     24.0 ns      24.0 ns      22.8 ns
+======  ==============================  ==========  ==========  ===========  ===========  ===========
+
+The link column takes its own 0.2 ns and the ring its 1.2 ns. A command input thus has
+3.41 ns from its pin to a register, and a south output 4.26 ns from a register to its pin,
+before OCV and before the port register's offset from the mean arrival. That offset is at
+most 0.09 ns on this layout (sign-off's port skew), well inside the 0.5 ns that the
+requirements allow. Release 2.0 had 1.648 ns of slack on the worst command input and
+2.151 ns on the dispatch outputs, so both keep over 0.9 ns at 8.0 ns before any change.
+
+Paths at 8.0 ns before any change
+---------------------------------
+
+``make path-report`` times the worst path of each class in func mode at the slow corner
+with 5% OCV, on the flow's extraction with every capacitance scaled by 1.12, as sign-off's
+slow corner scales its own. The release 2.0 layout under the 8.0 ns
+constraints (``PATH_SDC=constraints/g125/func.sdc``), against the same layout at 8.695 ns:
+
+=============================================  ==========  ==========
+Path class                                     8.695 ns    8.0 ns
+=============================================  ==========  ==========
+bank read, macro to capture flop               +0.882 ns   +0.208 ns
+capture flop to read mux                       +4.108 ns   +3.434 ns
+read mux to FIFO write pins                    +5.808 ns   +5.134 ns
+ring node's read mux into ``u_ring.holding``   +0.450 ns   -0.224 ns
+seek lookup, lane to segment registers         +0.627 ns   -0.047 ns
+segment select, active set to segment          +0.628 ns   -0.046 ns
+lane arithmetic, segment to lane registers     +0.551 ns   -0.123 ns
+lane to ``min_reduce``                         +2.375 ns   +1.701 ns
+descriptor SRAM to dispatch register           +2.224 ns   +1.550 ns
+dispatch outputs                               +2.151 ns   +1.477 ns
+servo inputs                                   +1.938 ns   +1.264 ns
+command inputs                                 +1.648 ns   +0.974 ns
+command ready output                           +1.176 ns   +0.502 ns
+formatter ports, to registers and bank pins    +1.545 ns   +0.871 ns
+link outputs                                   +1.635 ns   +1.635 ns
+=============================================  ==========  ==========
+
+Sign-off's own timing of the same layout under the grade's constraints (run g125-closure,
+before) failed setup by 0.258 ns in func and capture at the slow corner, on four endpoints:
+three of the ring node's read mux and one lane arrival sum (``settle`` into
+``stage5_arrival``, -0.008 ns). A lane product met by +0.010 ns, and hold was +0.077 ns
+(shift, fast corner). Sign-off's extraction and the flow's differ, so the two do not agree
+path for path, but they name the same classes.
+
+Failing classes, causes and fixes
+---------------------------------
+
+The **ring node's read mux** sends the bus address from the ring node at the west ring pins
+about 800 um east to the decoders of the control and tracker registers, and their data back
+through an AND-OR tree into ``u_ring.holding``. Synthesis had built the tree for area at
+8.695 ns, and the layout left single-strength gates to drive its long wires: in release 2.0 a
+``nand4_1`` drove 68 fF in 1.10 ns and a ``nor4_1`` 46 fF in 1.48 ns, with transitions over
+1.2 ns. The planned fixes are, in order: synthesis at 8.0 ns; a fence that puts the ring
+node's core-side register bus (``bus_address``, ``bus_write``, ``bus_data`` and ``holding``)
+in a 100 x 100 um fence at x 560 to 660 um, y 1,060 to 1,160 um, between the seek table,
+which holds most of the register map (its flops' median at x 482, y 1,217 um), and the
+control and tracker registers (medians near x 990 to 1,060, y 915 um); and then sizing, by a
+1.0 ns transition target in the flow's constraints and a 0.3 ns setup margin for every
+repair. The fence halves the longest leg, from about 800 um to about 430 um. The margin is
+set from the flow's own final timing, which read +0.28 ns on a layout where sign-off read
++0.026 ns on this path, while the path report's scaled extraction stays within about 0.03 ns
+of sign-off. The crossings between that bus and the ring side keep their 6.0 ns bounds, which
+the 600 um between the fence and the ring pins do not approach.
+
+The **seek lookup** and the **segment select** are the lane's segment search: 15 parallel
+20-bit compares of the distance against the active set's starts, a priority select and a
+16-way mux of 52 bits, about 30 logic levels in one cycle. The **lane arithmetic** is the
+product and arrival sums of the lane's later stages, fed from the seek table's segment
+registers. All three stay inside the seek table and its lanes, so their wires are short and
+the depth of the logic sets them. The planned fix is synthesis at 8.0 ns at high effort,
+which builds at both efforts and keeps the one that rates faster by its own estimate of the
+layout, with the same repair margin. Were that short, the arrival sum could be kept in
+carry-save form into the lane registers and completed in the lane-to-``min_reduce`` stage,
+which has 1.7 ns to spare, without adding a cycle. The lookup stays a single cycle, since the decision
+loop has no cycle to spare.
+
+No useful skew is planned. The tree builder works to the block's 0.45 ns bound and the
+flow sets no clock latency, so the grade's hold rests on the same repair and 0.1 ns margin
+as release 2.0's. An RTL change is kept as the last step.
+
+Result
+------
+
+Four trials closed the grade (run g125-closure). Synthesis at 8.0 ns alone brought setup to
++0.164 ns. The tree builder then left 14 of ``clk_ring``'s leaf buffers on its port, over the
+fanout limit, so flow/g125/cts.tcl puts a level of buffers, eight loads each at most, under
+any clock port that it leaves so. The fence alone moved the ring path by only 0.03 ns, since
+single-strength gates still drove its long wires. Sizing with the margin and the transition
+target, and synthesis at high effort, gave the chosen layout. No RTL change was needed.
+
+Sign-off's worst slack of each mode and corner on the chosen layout (run g125-closure,
+trial 4), in ns:
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode       Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+func       +0.228      +1.752      +2.352      +0.402      +0.226      +0.108
+capture    +0.228      +1.752      +2.352      +0.407      +0.237      +0.117
+shift      +3.876      +4.740      +5.213      +0.299      +0.180      +0.108
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup path is the segment select (``active_start`` into ``segment_base``), and the
+ring node's read mux has +0.332 ns. No endpoint is under the +0.1 ns goal. In shift the core
+registers run on ``clk_scan`` at 40 ns, so the read mux has over 3.8 ns there. The cells
+take 731,118 um2 (release 2.0: 719,059 um2) and utilization is 72.4% against 71.9%. The
+``clk_core`` tree reaches its flops between 1.704 and 1.921 ns and its SRAMs between 1.449
+and 1.554 ns at the slow corner, with 0.472 ns of skew over both (the project's clock
+script), and sign-off reads 0.251 ns of skew. The workload at 8.0 ns takes 40.29 mW against
+37.12 mW at 8.695 ns, and the drop is 1.22 mV (0.10%) by sign-off and 4.89 mV (0.41%) by the
+project's strap-end script, far inside the 3%.
+
+Bench at 8.0 ns
+---------------
+
+Two runs of the locked bench, ``held_reads,decision`` (seed 2) and ``curve,readback``
+(seed 4), fail at exactly 8.0 ns and at no other period tried. The bench places a core reset
+of the minimum length, 100 ns, so that ``rst_core_n`` falls half a period after a
+``clk_core`` edge. At 8.0 ns it rises 13 periods later, exactly on a ``clk_core`` edge (at
+8.695 ns it rose 7.5 ps after one). The bench's edge count and the reset synchronizer then
+order that instant differently, and the design and the bench disagree by one edge on when a
+held read is sampled. The bench keeps the link reset's first edge 50 ps off the core clock
+edges for this reason, but not the placed core reset's release. Both runs pass at 7.999 and
+8.001 ns. Since the bench is
+locked and a coincident edge cannot be decided by the design, the two runs, their gate-level
+runs and the coverage and mutant checks that need every run to pass stand as misses in
+signoff/pending, and release 3.0 is not signed off. The decision bound is measured at 8.0 ns
+by a run of the decision test alone (21 cycles).

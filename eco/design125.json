@@ -85,7 +85,7 @@
     "plusargs": [
       "+test=workload +seed=1 +period_ns=8.0",
       "+test=held_reads,decision +seed=2 +period_ns=8.0",
-      "+test=ordering +seed=3 +period_ns=8.0",
+      "+test=ordering,decision +seed=3 +period_ns=8.0",
       "+test=curve,readback +seed=4 +period_ns=8.0",
       "+test=sectors,test_mode +seed=5 +period_ns=8.0",
       "+test=link_reset +seed=6 +period_ns=8.0",
@@ -94,8 +94,7 @@
       "+test=reset_sweep +seed=9 +period_ns=8.0",
       "+test=reset_random +seed=10 +period_ns=8.0",
       "+test=segments +seed=11 +period_ns=8.0",
-      "+test=queue +seed=12 +period_ns=8.0",
-      "+test=decision +seed=2 +period_ns=8.0"
+      "+test=queue +seed=12 +period_ns=8.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -123,7 +123,7 @@ model check                2,139 figures within 25 ps, largest 19.3 ps
 mutant proofs              5 proofs pass
 =========================  ==============================================================
 
-The layout picture doc/layout.png is the release 2.0 layout, with the macro block over the
+The layout picture runs/release-2.0-layout.png (doc/layout.png until release 3.0) is the release 2.0 layout, with the macro block over the
 south, the spine between its columns and the scheduler band above. The trials that led to
 it, with their pictures, are in run compact-floorplan, and the first failing sign-off of the
 derivative is run compact-signoff-first.
