@@ -487,7 +487,7 @@ $(G125_STAMPS)/synth.key: $(G125_STAMPS)/source.done FORCE
 $(G125_STAMPS)/floorplan.key: $(G125_STAMPS)/synth.done FORCE
 	$(call stage_key,$< $(G125_FLOORPLAN_INPUTS),floorplan)
 $(G125_STAMPS)/globalplace.key: $(G125_STAMPS)/floorplan.done FORCE
-	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl flow/g125/fence.tcl $(GLOBALPLACE_INPUTS),globalplace)
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl flow/g125/fence.tcl flow/g125/pins.tcl views/compact/tokay_rpo.lef $(GLOBALPLACE_INPUTS),globalplace)
 $(G125_STAMPS)/place.key: $(G125_STAMPS)/globalplace.done FORCE
 	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) $(PLACE_INPUTS),place)
 $(G125_STAMPS)/cts.key: $(G125_STAMPS)/place.done FORCE

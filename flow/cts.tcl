@@ -145,8 +145,12 @@ if {$feed ne ""} {
 # Core SRAM clocks no earlier than the skew allows
 # The tree builder puts the SRAMs on a tree of their own, and those next to the FIFO pocket
 # came 0.6 ns ahead of the latest core flops. Each SRAM that leads them by more than 0.45 ns
-# gets a buffer of its own in front of its clock pin.
+# (CORE_SRAM_LEAD_NS, if set) gets a buffer of its own in front of its clock pin.
 estimate_parasitics -placement
+set sram_lead 0.45
+if {[info exists ::env(CORE_SRAM_LEAD_NS)]} {
+  set sram_lead $::env(CORE_SRAM_LEAD_NS)
+}
 set core_latest 0.0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
   if {[string match sg13g2_sdfrbp* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]
@@ -162,7 +166,7 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [$inst findITerm A_CLK]
   set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
-  if {$core_latest - $arrival <= 0.45} {
+  if {$core_latest - $arrival <= $sram_lead} {
     continue
   }
   set feed [$clock_pin getNet]

@@ -17,3 +17,13 @@ export RING_BUS_Y1 = 1160
 # Repair margin: sign-off timed the long wires of the ring node's read mux about 0.25 ns
 # slower than the flow's own extraction, so every repair works to 0.3 ns of setup slack.
 export SETUP_SLACK_MARGIN = 0.3
+
+# Pins at release 2.0's places, from its committed abstract, so that the grade keeps its
+# footprint
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/g125/pins.tcl
+
+# Core SRAM clocks: with release 2.0's pins the routed tree put the first SRAM clock pin
+# 0.641 ns ahead of the latest core flop (trial 5), where the placement estimate that the
+# tree script judges by had read under its 0.45 ns threshold. Each core SRAM that leads the
+# latest core flop by more than 0.30 ns at that estimate gets its own clock buffer.
+export CORE_SRAM_LEAD_NS = 0.30

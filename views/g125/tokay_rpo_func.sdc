@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.618 clk_link 1.139 clk_ring 0.393 clk_scan 1.505}
-        array set late_arrival {clk_core 1.788 clk_link 1.259 clk_ring 0.434 clk_scan 1.663}
+        array set early_arrival {clk_core 1.587 clk_link 1.130 clk_ring 0.353 clk_scan 1.448}
+        array set late_arrival {clk_core 1.754 clk_link 1.249 clk_ring 0.390 clk_scan 1.600}
     }
     typ {
-        array set early_arrival {clk_core 1.008 clk_link 0.713 clk_ring 0.246 clk_scan 0.935}
-        array set late_arrival {clk_core 1.114 clk_link 0.789 clk_ring 0.272 clk_scan 1.034}
+        array set early_arrival {clk_core 0.990 clk_link 0.699 clk_ring 0.220 clk_scan 0.906}
+        array set late_arrival {clk_core 1.094 clk_link 0.772 clk_ring 0.243 clk_scan 1.001}
     }
     fast {
-        array set early_arrival {clk_core 0.665 clk_link 0.471 clk_ring 0.166 clk_scan 0.622}
-        array set late_arrival {clk_core 0.735 clk_link 0.521 clk_ring 0.183 clk_scan 0.688}
+        array set early_arrival {clk_core 0.656 clk_link 0.458 clk_ring 0.147 clk_scan 0.603}
+        array set late_arrival {clk_core 0.725 clk_link 0.507 clk_ring 0.163 clk_scan 0.667}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.617 clk_link 1.102 clk_ring 0.393 clk_scan 1.484}
-        array set late_arrival {clk_core 1.788 clk_link 1.218 clk_ring 0.434 clk_scan 1.640}
+        array set early_arrival {clk_core 1.554 clk_link 1.094 clk_ring 0.353 clk_scan 1.449}
+        array set late_arrival {clk_core 1.718 clk_link 1.210 clk_ring 0.390 clk_scan 1.602}
     }
     typ {
-        array set early_arrival {clk_core 1.005 clk_link 0.685 clk_ring 0.246 clk_scan 0.923}
-        array set late_arrival {clk_core 1.111 clk_link 0.758 clk_ring 0.272 clk_scan 1.020}
+        array set early_arrival {clk_core 0.969 clk_link 0.682 clk_ring 0.220 clk_scan 0.902}
+        array set late_arrival {clk_core 1.071 clk_link 0.754 clk_ring 0.243 clk_scan 0.997}
     }
     fast {
-        array set early_arrival {clk_core 0.673 clk_link 0.450 clk_ring 0.166 clk_scan 0.607}
-        array set late_arrival {clk_core 0.743 clk_link 0.497 clk_ring 0.183 clk_scan 0.671}
+        array set early_arrival {clk_core 0.642 clk_link 0.451 clk_ring 0.147 clk_scan 0.596}
+        array set late_arrival {clk_core 0.710 clk_link 0.499 clk_ring 0.163 clk_scan 0.659}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
