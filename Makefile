@@ -769,6 +769,8 @@ OCC_CORE_PERIOD := 8.0
 FLOORPLAN_DEF ?= $(G125_CI)/$(DESIGN)_placed.def
 FLOORPLAN_DONE ?= g125-ci-flow
 FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
+# The grade's ring bus fence and release 2.0's pins (specification, section 125 MHz grade)
+FLOORPLAN_ENV := RING_BUS_FENCE="560 1060 660 1160" FOOTPRINT_LEF=views/compact/tokay_rpo.lef
 else
 $(error LAYOUT is base, $(ECO), $(ECO2), $(COMPACT) or $(G125))
 endif
@@ -808,7 +810,7 @@ early: ci-flow
 floorplan-check: $(FLOORPLAN_DONE)
 	@mkdir -p $(CHECK_OUT)
 	DEF_FILE=$(FLOORPLAN_DEF) UTILIZATION_ALLOWANCE=$(UTILIZATION_ALLOWANCE) CHAIN_ALLOWANCE=$(CHAIN_ALLOWANCE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-		openroad -no_init -no_splash -exit $(FLOORPLAN_SCRIPT) 2>&1 | tee $(CHECK_OUT)/floorplan_check.log
+		$(FLOORPLAN_ENV) openroad -no_init -no_splash -exit $(FLOORPLAN_SCRIPT) 2>&1 | tee $(CHECK_OUT)/floorplan_check.log
 floorplan-check-final: $(CHECK_DONE)
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_RESULTS)/6_final.def FLOORPLAN_DONE=$(CHECK_DONE)
 

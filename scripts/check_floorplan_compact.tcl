@@ -581,6 +581,94 @@ foreach bterm [$block getBTerms] {
 report pin_edges [expr {![llength $bad]}] \
     [expr {[llength $bad] ? "[llength $bad] wrong: [join [lrange $bad 0 9] {, }]" : "$placed signal pins on their edges, south at the spine's foot, east at the FIFO channel, west on the band"}]
 
+# The 125 MHz grade (specification, section 125 MHz grade): the ring node's register bus in
+# its fence, and every signal pin where release 2.0's abstract has it. RING_BUS_FENCE gives
+# the fence as "x0 y0 x1 y1" in um, FOOTPRINT_LEF the abstract; without them neither is
+# checked.
+if {[info exists ::env(RING_BUS_FENCE)]} {
+    set bad {}
+    lassign $::env(RING_BUS_FENCE) fence_x0 fence_y0 fence_x1 fence_y1
+    set fence [list [dbu $fence_x0] [dbu $fence_y0] [dbu $fence_x1] [dbu $fence_y1]]
+    set group [$block findGroup ring_bus]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+        lappend bad "no region ring_bus"
+    } else {
+        set boxes [[$group getRegion] getBoundaries]
+        if {[llength $boxes] != 1 || [[lindex $boxes 0] xMin] != [lindex $fence 0] || [[lindex $boxes 0] yMin] != [lindex $fence 1]
+            || [[lindex $boxes 0] xMax] != [lindex $fence 2] || [[lindex $boxes 0] yMax] != [lindex $fence 3]} {
+            lappend bad "region ring_bus is [join [lmap box $boxes {box_text $box}] { }], not ($fence_x0 $fence_y0) ($fence_x1 $fence_y1)"
+        }
+    }
+    set members 0
+    set astray {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_ring\.(holding|bus_address|bus_write|bus_data)} [$inst getName]]
+            || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr members
+        if {![$inst isPlaced] || ![inside [$inst getBBox] {*}$fence]} {
+            lappend astray [$inst getName]
+        }
+    }
+    if {$members < 60} {
+        lappend bad "$members ring bus flops, at least 60 expected"
+    }
+    if {[llength $astray]} {
+        lappend bad "[llength $astray] ring bus flops outside the fence: [join [lrange $astray 0 4] {, }]"
+    }
+    report ring_bus_fence [expr {![llength $bad]}] \
+        [expr {[llength $bad] ? [join $bad {; }] : "$members ring bus flops inside ($fence_x0 $fence_y0) ($fence_x1 $fence_y1) um"}]
+}
+
+if {[info exists ::env(FOOTPRINT_LEF)]} {
+    set bad {}
+    set wanted [dict create]
+    set handle [open $::env(FOOTPRINT_LEF)]
+    set pin ""
+    set layer ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+            set pin $name
+            set layer ""
+        } elseif {$pin ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> name]} {
+            set layer $name
+        } elseif {$pin ne "" && $layer ne "" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            dict lappend wanted $pin [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+        } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        }
+    }
+    close $handle
+    set compared 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![dict exists $wanted $name]} {
+            lappend bad "$name not in the abstract"
+        } elseif {[lsort $shapes] ne [lsort [dict get $wanted $name]]} {
+            lappend bad "$name at [lindex $shapes 0], abstract [lindex [dict get $wanted $name] 0]"
+        }
+        dict unset wanted $name
+        incr compared
+    }
+    foreach name [dict keys $wanted] {
+        if {$name ni {VDD VSS}} {
+            lappend bad "$name of the abstract not in the layout"
+        }
+    }
+    report footprint [expr {$compared > 0 && ![llength $bad]}] \
+        [expr {[llength $bad] ? "[llength $bad] wrong: [join [lrange $bad 0 9] {; }]" : "$compared signal pins on the layers and shapes of [file tail $::env(FOOTPRINT_LEF)]"}]
+}
+
 # Routing layers
 set top_level [layer_number $top_signal_layer]
 set bad {}
