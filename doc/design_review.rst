@@ -566,7 +566,8 @@ under the 8.0 ns constraints. The reviewer worked the ring node's read mux into
 ``u_ring.holding`` in each mode and corner, the seek lookup and multiply in one cycle with
 the decision loop at 21 of 21 cycles, a command input with 3.65 ns and a south output with
 4.5 ns inside the block, at-speed capture at 125 MHz with shift at 25 MHz, and hold at the
-fast corner after any useful skew. The trials are those of run g125-closure.
+fast corner after any useful skew. The trials are those of run g125-closure. The answers
+give the figures of the chosen layout, trial 6, from run release-3.0.
 
 .. list-table::
    :header-rows: 1
@@ -584,9 +585,9 @@ fast corner after any useful skew. The trials are those of run g125-closure.
        show 0.034 ns. If the gap were 0.25 ns, the margin would leave about +0.05 ns.
      - Fixed in the text: the 0.25 ns is between the flow's own final timing (+0.28 ns) and
        sign-off (+0.026 ns) on trial 2, and the path report's scaled extraction stays within
-       about 0.03 ns of sign-off. The closed layout reads +0.332 ns on the path and +0.228 ns
-       worst.
-     - run g125-closure, trials 2 and 4; grade sign-off
+       about 0.03 ns of sign-off. The chosen layout reads +0.712 ns on the path by the path
+       report and +0.485 ns worst by sign-off.
+     - run g125-closure, trials 2, 4 and 6; run release-3.0
    * - DR-58
      - medium
      - "Every path class must close with the pipeline as it is" is too broad. The ring read
@@ -603,15 +604,15 @@ fast corner after any useful skew. The trials are those of run g125-closure.
      - Fixed in the text: the fence is 100 x 100 um at x 560 to 660, y 1,060 to 1,160 um,
        with the register groups' medians given. Trial 3 measured it before sizing: the ring
        path moved +0.03 ns, the lane classes by placement noise only (-0.08 to +0.13 ns).
-       The floorplan check does not yet check this fence.
+       The floorplan check holds the fence's box and its 61 flops (``ring_bus_fence``).
      - run g125-closure, trial 3
    * - DR-60
      - medium
      - Only func and capture at the slow corner were stated for the ring mux; shift and the
        fast-corner hold after upsizing were missing.
      - Fixed in the text: the Result table gives setup and hold of each mode and corner.
-       In shift the core registers run at 40 ns (+3.876 ns worst), and fast hold is
-       +0.108 ns worst.
+       In shift the core registers run at 40 ns (+3.735 ns worst), and fast hold is
+       +0.109 ns worst.
      - grade sign-off, slack
    * - DR-61
      - medium
@@ -620,20 +621,21 @@ fast corner after any useful skew. The trials are those of run g125-closure.
      - Fixed in the text: synthesis keeps the build that rates faster by its own layout
        estimate, and a carry-save arrival sum completed in the lane-to-``min_reduce`` stage
        is named as the fallback that adds no cycle. It was not needed.
-     - run g125-closure, trial 4; bench run decision (21 cycles)
+     - run g125-closure, trials 4 and 6; bench run decision (21 cycles)
    * - DR-62
      - medium
      - Only endpoints below zero were treated, not those below the +0.1 ns goal (the lane
        product at +0.010 ns, the bank read at +0.208 ns in the path report).
      - Fixed by the closure: no endpoint of any mode or corner is under +0.1 ns on the
-       chosen layout. The bank read reads +0.584 ns there.
+       chosen layout. The bank read reads +0.535 ns there.
      - grade sign-off, goals
    * - DR-63
      - medium
      - The south output figure left out the 0.24 ns uncertainty, and neither port figure
        named OCV or the port register's offset from the mean arrival.
      - Fixed in the text: the edge table has a column after uncertainty (3.41 and 4.26 ns),
-       and the offset is given from sign-off's port skew (0.09 ns at most against 0.5 ns).
+       and the offset is given from sign-off's port skew (0.153 ns at most on the chosen
+       layout, 0.121 ns on release 2.0's, against 0.5 ns).
      - grade sign-off, clocks (port skew) and slack
    * - DR-64
      - medium
@@ -646,7 +648,7 @@ fast corner after any useful skew. The trials are those of run g125-closure.
      - medium
      - The path table had no class for the command ready output or the formatter data.
      - Fixed: ``make path-report`` has both classes (+0.502 and +0.871 ns on release 2.0 at
-       8.0 ns, +0.917 and +1.220 ns on the chosen layout).
+       8.0 ns, +0.942 and +0.803 ns on the chosen layout).
      - make path-report
    * - DR-66
      - low
@@ -674,8 +676,9 @@ fast corner after any useful skew. The trials are those of run g125-closure.
      - Hold was called unchanged by the period, but the grade rebuilds the layout, release
        2.0's hold was only 27 ps over the goal, and no skew figure was given.
      - Fixed in the text: no useful skew, the tree builder's 0.45 ns bound and the same
-       repair margin. The chosen layout holds +0.108 ns, with 0.251 ns of skew by sign-off
-       and 0.472 ns over ``clk_core``'s flops and SRAMs by the clock script.
+       repair margin; the tree script only delays an early SRAM clock, and did so for five
+       SRAMs on the chosen layout (trial 6). It holds +0.109 ns, with 0.292 ns of skew by
+       sign-off and 0.469 ns over ``clk_core``'s flops and SRAMs by the clock script.
      - grade sign-off; make clock-insertion LAYOUT=g125
    * - DR-70
      - medium
@@ -686,14 +689,14 @@ fast corner after any useful skew. The trials are those of run g125-closure.
      - medium
      - Harder synthesis, sizing and a fence add area in a fixed die, and no area or
        utilization was given.
-     - Fixed in the text: 731,118 um2 of cells, 72.4% against 71.9%. The floorplan check
+     - Fixed in the text: 739,513 um2 of cells, 72.7% against 71.9%. The floorplan check
        passes on the placed (in CI) and final designs.
      - floorplan check of the grade
    * - DR-72
      - medium
      - The drop rises with the core clock, and no figure was given at 8.0 ns.
-     - Fixed in the text: 1.22 mV (0.10%) by sign-off on the 8.0 ns workload and 4.89 mV
-       (0.41%) by the strap-end script.
+     - Fixed in the text: 1.13 mV (0.094%) by sign-off on the 8.0 ns workload and 5.53 mV
+       (0.46%) by the strap-end script.
      - grade sign-off, ir; make ir-drop LAYOUT=g125
    * - DR-73
      - low

@@ -30,6 +30,109 @@ Release 2.0 is the compact derivative: release 1.2's function, registers and por
 laid out again in a die a fifth smaller (section Release 2.0). It is a different layout with
 its own views, so a chip takes either release 1.2 or release 2.0, never both.
 
+Release 3.0 is the 125 MHz grade: release 2.0's function with ``clk_core`` at 8.0 ns, laid
+out again on release 2.0's floorplan with release 2.0's footprint (section 125 MHz grade).
+A chip that has placed release 2.0 can take release 3.0 in the same place, with new timing
+models and mode SDC files.
+
+
+125 MHz grade
+=============
+
+Release 3.0 has release 2.0's ports, registers, port behaviour, bench and cell name
+``tokay_rpo``. It is synthesized and laid out again, so its cells, wires, timing models,
+power and GDS are its own, and its views are in views/g125.
+
+Footprint
+---------
+
+The releases fall into two footprints:
+
+==========================  ==========================  =================================
+Footprint                   Releases                    Abstract
+==========================  ==========================  =================================
+1,855.20 x 1,859.76 um      1.0, 1.0.1, 1.1, 1.2        views/ (1.1's LEF is 1.0's file;
+                                                        1.2's has the same pins and
+                                                        shapes in another order)
+1,838.88 x 1,500.66 um      2.0, 3.0                    views/compact, views/g125
+==========================  ==========================  =================================
+
+Release 3.0's abstract has release 2.0's outline, obstructions, supply straps and every
+signal pin on the same layer at the same place and size: its LEF differs from release 2.0's
+only in the antenna figures of the pins (``ANTENNAPARTIALMETALAREA`` and the like). The flow
+places every pin from release 2.0's committed abstract before the pin placer runs, and the
+floorplan check fails the layout unless all 364 signal pins match that abstract. A chip
+that swaps release 2.0 for 3.0 keeps its placement and its wiring to the pins, but checks
+its antennas again with the new LEF, reads the new models and SDC files, and runs its GDS
+merge, DRC and LVS with the new GDS. Releases of different footprints never replace each
+other in place.
+
+What the chip changes
+---------------------
+
+- ``clk_core`` at 8.0 ns (125 MHz) from the PLL, with 0.24 ns of setup uncertainty, in every
+  mode that times it; ``clk_link``, ``clk_ring`` and ``clk_scan`` stay as in the section
+  Clocks.
+- The port budgets stay the same in ns (section Pins and budgets): the chip keeps 4.35 ns
+  outside the block on the command port, 3.5 ns on the south ports, 3.0 ns on the link port
+  and 16 ns on the ring. The block's share is what the shorter period loses, so the west
+  edge's inside time falls from 4.35 to 3.65 ns and the south edge's from 5.2 to 4.5 ns.
+- The chip's own paths that run between its registers and these ports, and its logic between
+  the formatter and the block, must meet 8.0 ns. The formatter may then deliver up to
+  31.25 M 64-bit words/s, one word every four core cycles.
+- At-speed capture runs at 125 MHz through the block's core controller. The tester's capture
+  window stays at three ``clk_scan`` periods (120 ns), which holds twelve 8.0 ns periods and
+  twelve link periods; shift stays at 25 MHz.
+- The chip reads views/g125: the three timing models, the three mode SDC files (their clock
+  periods, uncertainty and measured clock arrivals are release 3.0's), the LEF, and the GDS,
+  netlist and SPEF that ``make g125-views`` writes.
+
+Arcs and power
+--------------
+
+The models' arcs at the slow corner, at their smallest slew and load
+(``scripts/model_arcs.py`` on the committed views), worst pin of each group:
+
+==============================  ============  ============
+Arc, worst pin, slow corner     Release 2.0   Release 3.0
+==============================  ============  ============
+``cmd_*`` setup                 0.628 ns      0.746 ns
+``servo_*`` setup               1.188 ns      1.784 ns
+``fmt_*`` setup                 1.583 ns      1.682 ns
+``disp_ready`` setup            1.972 ns      1.556 ns
+``disp_req`` setup              1.031 ns      0.296 ns
+``link_*`` inputs setup         1.540 ns      1.574 ns
+``ring_*`` setup                0.629 ns      0.598 ns
+``disp_*`` clock to output      4.247 ns      4.505 ns
+``fmt_*`` clock to output       4.757 ns      4.821 ns
+``link_*`` clock to output      2.746 ns      2.482 ns
+``cmd_ready`` clock to output   4.379 ns      3.963 ns
+``ring_*`` clock to output      1.047 ns      1.381 ns
+==============================  ============  ============
+
+Setup is what the chip must give at the pin, clock-to-output what it receives, both counted
+from the edge at the block's clock pin. Every figure meets the budgets of the section Pins
+and budgets at 8.0 ns. At the slow corner the mean register arrival of ``clk_core`` is
+1.70 ns after the pin's edge (sign-off), so a south input that uses its 3.5 ns outside arrives 5.20 ns
+after the pin's edge, where the worst south setup arc asks for it by 8.0 - 1.784 = 6.216 ns;
+a command input arrives at 6.05 ns against 8.0 - 0.746 = 7.254 ns. The worst south output is
+valid 4.821 ns after the pin's edge, where the budget wants it by 1.70 + 8.0 - 3.5 =
+6.20 ns, and ``cmd_ready`` at 3.963 ns against 5.35 ns. These margins are before the chip's
+own uncertainty and derates. The hold arcs are positive on every group but the ring port,
+whose inputs the model lets change up to 0.269 ns before the edge, as in release 2.0
+(0.276 ns).
+
+Power at the typical corner with the testbench's workload at 8.0 ns is 40.37 mW against
+37.12 mW for release 2.0 at 8.695 ns, of which the clock takes 13.13 mW (11.81 mW). The rise,
+8.8%, is about the clock ratio. The sign-off's static drop is 1.13 mV (0.094%) and the
+project's strap-end figure 5.53 mV (0.46%, VDD), inside the 0.5% that section Power reserves
+for the block. The ``clk_core`` insertion at the slow corner runs from 1.482 to 1.951 ns over
+flops and SRAMs (0.469 ns of skew), against 1.397 to 1.911 ns in release 2.0. Sign-off's
+mean register arrival is 1.705 ns at the slow corner, and the mode SDC files carry the early
+and late arrival of the register nearest it (1.587 and 1.754 ns). Figures from run
+release-3.0.
+
+
 
 Release 2.0
 ===========
@@ -66,7 +169,7 @@ Arc, worst pin, slow corner     Release 1.2   Release 2.0
 ``cmd_*`` setup                 0.373 ns      0.628 ns
 ``servo_*`` setup               0.665 ns      1.188 ns
 ``fmt_*`` setup                 1.622 ns      1.583 ns
-``disp_req`` setup              1.547 ns      1.972 ns
+``disp_ready`` setup            1.547 ns      1.972 ns
 ``link_*`` inputs setup         1.027 ns      1.540 ns
 ``ring_*`` setup                0.934 ns      0.629 ns
 ``disp_*`` clock to output      4.340 ns      4.247 ns
@@ -162,10 +265,11 @@ Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/views/`` from the routed database of release
-1.2, and ``make compact-views`` writes release 2.0's, with the same file names, into
-``build/compact/views/``. The LEF, the three timing models and the three mode SDC files are
-also kept in ``views/`` and ``views/compact/``, and every whole sign-off run checks that they
-equal a fresh build.
+1.2, ``make compact-views`` writes release 2.0's, with the same file names, into
+``build/compact/views/``, and ``make g125-views`` release 3.0's into ``build/g125/views/``.
+The LEF, the three timing models and the three mode SDC files are also kept in ``views/``,
+``views/compact/`` and ``views/g125/``, and every whole sign-off run checks that they equal a
+fresh build.
 
 ==================  ====================================================  ==========================
 View                File                                                  Note
@@ -206,8 +310,9 @@ corner, under the functional SDC, for every input's setup and hold and every out
 clock-to-output delay. The tolerance is 25 ps. It covers the table interpolation (a few ps)
 and the clock driver, which sees the model's clock pin as one lumped capacitance but the
 netlist's pin behind its wire. In release 1.1 the largest difference is 20.1 ps
-(``ring_in_data[0]`` hold at the slow corner; release 1.0 had 19.4 ps), and in release 2.0
-19.3 ps (``link_tx_data[50]`` at the slow corner). Every clk_link and clk_ring arc reads a little late in the
+(``ring_in_data[0]`` hold at the slow corner; release 1.0 had 19.4 ps), in release 2.0
+19.3 ps (``link_tx_data[50]`` at the slow corner) and in release 3.0 22.4 ps
+(``link_conn_words[6]`` clock to output at the slow corner). Every clk_link and clk_ring arc reads a little late in the
 model, so the chip should keep 25 ps of margin on those ports. The SDC bounds ``scan_en``,
 ``scan_in``, ``scan_out`` and the three resets in the functional mode with latency-free
 ``set_max_delay`` constraints. A model times these ports only against their clocks, so such a
@@ -374,7 +479,7 @@ A write that meets a core reset is still dropped and logged with cause 5.
 Open items
 ==========
 
-These are the block's known limits and the gaps in its checks, as of release 2.0. The From
+These are the block's known limits and the gaps in its checks, as of release 3.0. The From
 column names the run, commit or design review row behind each one.
 
 =================================  ============================================================  ======================
@@ -395,12 +500,14 @@ sign-off's rtl check               124 compare points in the lane multipliers   
 crossings                          checks the synchronizer structure only; the Gray coding       release-1.0.1
                                    rests on the bench and on the binary-pointer fault
 timing models                      clk_ring and clk_link arcs read up to 20.1 ps from flat       release-1.1 model
-                                   timing (a lumped clock-pin capacitance), 19.3 ps in release   check, release-2.0
-                                   2.0; section Hand-off views asks the chip for 25 ps margin
+                                   timing (a lumped clock-pin capacitance), 19.3 ps in release   check, release-2.0,
+                                   2.0, 22.4 ps in release 3.0; section Hand-off views asks the  release-3.0
+                                   chip for 25 ps margin
 views' SPEF                        the router's extraction scaled by 1.12 and 0.88, not          make views
                                    sign-off's own
 controller simulation              no metastability model                                        make occ
-DRC                                the kit's extra rules and density were not run at this size   every release
+DRC                                density was never run; the kit's extra rules (862 rules)      every release,
+                                   ran only on release 3.0, with no marker                       g125-closure
 floorplan check                    CI reads the placed DEF, because CI stops at global           commit 8772560
                                    placement; make signoff reads the final DEF, for both
                                    floorplan checks
@@ -439,11 +546,18 @@ release 2.0 channel mouths         the spine-side mouths of the channels of bank
                                    run over the router's planned capacity (988 tracks on 560
                                    edges at global route), never short of physical tracks;
                                    taller channels and fences did not lower it
+release 3.0 bench at 8.0 ns        bench runs held_reads,decision (seed 2) and curve,readback    release-3.0,
+                                   (seed 4) fail at exactly 8.0 ns, where the bench's 100 ns     g125-closure
+                                   core reset releases on a clk_core edge, and pass at 7.999
+                                   and 8.001 ns; their gate-level runs, coverage and mutants
+                                   are open with them, so release 3.0 is not signed off
+release 3.0 channel mouths         as release 2.0's: 1,400 tracks over the planned capacity on   release-3.0,
+                                   574 edges after the route's repairs, never short of tracks    g125-closure
 =================================  ============================================================  ======================
 
 Where the From column names a release, the figures come from that release's run, at commit
-bb11bb4 for releases 1.0.1 and 1.1, at commit 16c32e5 for release 1.2 and at commit 0119871
-for release 2.0.
+bb11bb4 for releases 1.0.1 and 1.1, at commit 16c32e5 for release 1.2, at commit 0119871
+for release 2.0 and at commit 507caeb for release 3.0.
 
 
 Integrator's checklist
@@ -465,3 +579,6 @@ Integrator's checklist
 - Hold each reset for its minimum length, and connect the formatter's flush handshake.
 - Read the timing model with the functional SDC, select the corner with ``tokay_rpo_corner``,
   and keep 25 ps of margin on the clk_link and clk_ring ports.
+- For release 3.0, clock ``clk_core`` at 8.0 ns with 0.24 ns of setup uncertainty, take
+  every view from views/g125, and check the chip's antennas at the block's pins again
+  (section 125 MHz grade).

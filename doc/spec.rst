@@ -1279,8 +1279,8 @@ West    ``ring_*``                      clk_ring    16.0 ns     24.0 ns      24.
 The link column takes its own 0.2 ns and the ring its 1.2 ns. A command input thus has
 3.41 ns from its pin to a register, and a south output 4.26 ns from a register to its pin,
 before OCV and before the port register's offset from the mean arrival. That offset is at
-most 0.09 ns on this layout (sign-off's port skew), well inside the 0.5 ns that the
-requirements allow. Release 2.0 had 1.648 ns of slack on the worst command input and
+most 0.121 ns on release 2.0's layout and 0.153 ns on release 3.0's (sign-off's port skew of
+``clk_core``, func mode, slow corner), well inside the 0.5 ns that the requirements allow. Release 2.0 had 1.648 ns of slack on the worst command input and
 2.151 ns on the dispatch outputs, so both keep over 0.9 ns at 8.0 ns before any change.
 
 Paths at 8.0 ns before any change
@@ -1352,38 +1352,47 @@ loop has no cycle to spare.
 
 No useful skew is planned. The tree builder works to the block's 0.45 ns bound and the
 flow sets no clock latency, so the grade's hold rests on the same repair and 0.1 ns margin
-as release 2.0's. An RTL change is kept as the last step.
+as release 2.0's. The block's tree script only delays a core SRAM's clock by a buffer of its
+own where the SRAM leads the latest core flop by more than a threshold, so that the 0.6 ns
+skew limit over flops and SRAMs holds; that moves SRAM clocks later, toward the flops, and
+never earlier. An RTL change is kept as the last step.
 
 Result
 ------
 
-Four trials closed the grade (run g125-closure). Synthesis at 8.0 ns alone brought setup to
+Six trials closed the grade (run g125-closure). Synthesis at 8.0 ns alone brought setup to
 +0.164 ns. The tree builder then left 14 of ``clk_ring``'s leaf buffers on its port, over the
 fanout limit, so flow/g125/cts.tcl puts a level of buffers, eight loads each at most, under
 any clock port that it leaves so. The fence alone moved the ring path by only 0.03 ns, since
 single-strength gates still drove its long wires. Sizing with the margin and the transition
-target, and synthesis at high effort, gave the chosen layout. No RTL change was needed.
+target, and synthesis at high effort, met the goals (trial 4). Trial 5 then placed every
+signal pin where release 2.0's abstract has it, so that the grade keeps release 2.0's
+footprint, but its first SRAM clock pin came 0.641 ns ahead of the latest core flop. The
+block's tree script buffers such an SRAM's clock only when the placement estimate shows a
+lead over 0.45 ns, and there it read less, so for the grade the threshold is 0.30 ns
+(``CORE_SRAM_LEAD_NS``), which buffered five SRAMs (trial 6, the chosen layout). No RTL
+change was needed.
 
-Sign-off's worst slack of each mode and corner on the chosen layout (run g125-closure,
-trial 4), in ns:
+Sign-off's worst slack of each mode and corner on the chosen layout (run release-3.0), in
+ns:
 
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 Mode       Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
 =========  ==========  ==========  ==========  ==========  ==========  ==========
-func       +0.228      +1.752      +2.352      +0.402      +0.226      +0.108
-capture    +0.228      +1.752      +2.352      +0.407      +0.237      +0.117
-shift      +3.876      +4.740      +5.213      +0.299      +0.180      +0.108
+func       +0.485      +1.770      +2.365      +0.394      +0.215      +0.109
+capture    +0.485      +1.770      +2.365      +0.401      +0.215      +0.117
+shift      +3.735      +4.659      +5.167      +0.394      +0.222      +0.109
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst setup path is the segment select (``active_start`` into ``segment_base``), and the
-ring node's read mux has +0.332 ns. No endpoint is under the +0.1 ns goal. In shift the core
-registers run on ``clk_scan`` at 40 ns, so the read mux has over 3.8 ns there. The cells
-take 731,118 um2 (release 2.0: 719,059 um2) and utilization is 72.4% against 71.9%. The
-``clk_core`` tree reaches its flops between 1.704 and 1.921 ns and its SRAMs between 1.449
-and 1.554 ns at the slow corner, with 0.472 ns of skew over both (the project's clock
-script), and sign-off reads 0.251 ns of skew. The workload at 8.0 ns takes 40.29 mW against
-37.12 mW at 8.695 ns, and the drop is 1.22 mV (0.10%) by sign-off and 4.89 mV (0.41%) by the
+The worst setup path is the lane arithmetic (``segment_offset`` into
+``stage3_product_low``), and the ring node's read mux has +0.712 ns by the path report. No
+endpoint is under the +0.1 ns goal. In shift the core registers run on ``clk_scan`` at
+40 ns, so the read mux has over 3.7 ns there. The cells take 739,513 um2 (release 2.0: 719,059 um2) and utilization is 72.7% against 71.9%. The ``clk_core`` tree reaches its flops
+between 1.644 and 1.951 ns and its SRAMs between 1.482 and 1.629 ns at the slow corner, with 0.469 ns of skew
+over both (the project's clock script), and sign-off reads 0.292 ns of skew. The workload at 8.0 ns takes 40.37 mW against 37.12 mW at
+8.695 ns, and the drop is 1.13 mV (0.094%) by sign-off and 5.53 mV (0.46%, VDD) by the
 project's strap-end script, far inside the 3%.
+The abstract has release 2.0's pins, layers and shapes, which the floorplan check holds.
 
 Bench at 8.0 ns
 ---------------

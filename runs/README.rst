@@ -5,8 +5,8 @@ Each run below decided something about the layout flow. Timing is the flow's own
 (flow constraints, slow corner for setup, both corners for hold), not sign-off.
 A dash means that the run did not reach the stage where the figure is taken. The rows
 lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure, release-1.0,
-eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen, release-1.2, compact-signoff-first
-and release-2.0 are synthesis and sign-off runs. Their timing is
+eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen, release-1.2, compact-signoff-first,
+release-2.0, g125-closure and release-3.0 are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 The `releases`_ record gives the history of each release, newest first, with the commit and
@@ -46,6 +46,10 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `compact-floorplan`_    GDS            +0.724    0         +0.101     988 over, 0 short      0    chosen, 1,862,700 design, 71.9 %
 `compact-signoff`_      sign-off       \-        \-        \-         \-                     \-   failed: gatesim, rebuilt, record
 `release-2.0`_          sign-off       +0.416    0         +0.077     \-                     0    33,128 cells, 71.9 %
+`g125-closure`_         sign-off       -0.258    -0.536    +0.077     \-                     \-   trial 0, 2.0 at 8.0 ns
+`g125-closure`_         sign-off       +0.228    0         +0.108     1,219 over, 0 short    0    trial 4, 32,443 cells, 72.4 %
+`g125-closure`_         sign-off       +0.485    0         +0.109     1,400 over, 0 short    0    trial 6, 32,443 cells, 72.7 %
+`release-3.0`_          sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; open
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -76,4 +80,6 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _compact-floorplan: compact-floorplan.rst
 .. _compact-signoff: compact-signoff-first.rst
 .. _release-2.0: release-2.0.rst
+.. _g125-closure: g125-closure.rst
+.. _release-3.0: release-3.0.rst
 .. _releases: releases.rst

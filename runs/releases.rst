@@ -9,11 +9,30 @@ timing is the flat timing.
 
 Each release comes from ``make signoff`` in a clean checkout, followed by ``signoff run
 CONFIG --release`` on the same build. Today ``make signoff`` builds everything from a clean
-build to the four layouts and both sets of views, then runs the sign-off command on the four
-configurations and the project's own checks on each layout (clock insertion, drop, scan
+build to the five layouts and their three sets of views, then runs the sign-off command on
+the five configurations and the project's own checks on each layout (clock insertion, drop, scan
 flush, four-state start-up, controller simulation, floorplan and scan check), the model
 check and the mutant proofs. It runs every check, then fails with a line naming each one
 that failed.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 125 MHz grade: release 2.0's function, both patches included, with
+``clk_core`` at 8.0 ns and 0.24 ns of setup uncertainty. ``make g125`` (flow variant g125,
+build/g125) synthesizes the patched copy at 8.0 ns at high effort and lays it out on release
+2.0's floorplan with release 2.0's pins, with constraints by mode in constraints/g125, a
+fence for the ring node's register bus, clock root buffers, early SRAM clocks buffered, a
+0.3 ns repair margin and a 1.0 ns transition target. Its six trials are in run g125-closure.
+
+Release 3.0 is **not signed off and not cut**. A clean checkout of commit 507caeb beside the
+locked limits, with an empty build folder, ran ``make signoff``: ``SIGNOFF PASS`` on the
+four earlier configurations and every project script on all five layouts, but the grade's
+run ended ``SIGNOFF OPEN`` on two locked bench runs that fail at exactly 8.0 ns, where the
+bench's core reset releases on a ``clk_core`` edge (signoff/pending). ``signoff run
+signoff/tokay_rpo_125.toml --release`` on the same build is recorded in run release-3.0.
+The release 3.0 figures in the README's targets table come from that run, and the README's
+picture (doc/layout.png) is its layout.
 
 Release 2.0
 -----------
@@ -30,8 +49,8 @@ Release 2.0 is cut from commit 0119871 (run release-2.0). From a clean checkout 
 locked limits, with an empty build folder, ``make signoff`` gave ``SIGNOFF PASS`` on all four
 configurations with every project script passing on every layout, and ``signoff run
 signoff/tokay_rpo_compact.toml --release`` then gave ``SIGNOFF PASS``. The release 2.0
-figures in the README's targets table come from that run. The README's picture
-(doc/layout.png) is the release 2.0 layout.
+figures in the README's targets table come from that run. Its layout picture is
+runs/release-2.0-layout.png (the README's until release 3.0).
 
 Release 1.2
 -----------
