@@ -15,8 +15,9 @@ on all five layouts, the three model checks and the mutant proofs. The grade's o
 ``SIGNOFF OPEN`` on the two bench runs that the signoff/pending rows list (section Bench
 below). The release 1.0.1, 1.1, 1.2 and 2.0 rows of runs/signoff.csv came out unchanged, and
 the run added the grade's 18 rows. The clone was then moved on to commit 3c2a5ee, which adds
-those rows to two commits that touch no input of the layout or of the sign-off command (the
-tools' README, and the floorplan check's two grade items with the arcs script), and
+those rows and moves trial 4's two pictures under runs/, on top of two commits that touch no
+input of the layout or of the sign-off command (the tools' README, and the floorplan check's
+two grade items with the arcs script), and
 ``signoff run signoff/tokay_rpo_125.toml --release`` ran on the same build (section Release
 run). Release 3.0 is therefore **not signed off**: its layout, timing and every physical
 check pass, and the misses are the bench's.
