@@ -716,3 +716,84 @@ give the figures of the chosen layout, trial 6, from run release-3.0.
        and "scaled as the slow views are" was unclear.
      - Fixed in the text.
      - \-
+
+Release 3.0 bench
+=================
+
+The bench change of run bench-reset-edges (resets and test inputs moved clear of the clock
+edges that sample them, a monitor on every such change, and release cases one step either
+side of each clock edge) was reviewed from the bench diff against commit b0d669a and the
+interface specification's section Resets alone. The reviewer looked for a check that got
+wider, a race left and a test that got weaker, and found none of the first kind. The
+answers refer to commit 9cee968, and the faults are those of tests/faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-76
+     - high
+     - The link reset's release cases have no check that depends on the release. The
+       command they time is outside the link reset, and it cannot be taken before core edge
+       +3 anyway.
+     - Not fixed, listed as a limit. The link reset empties the FIFO and the port layer, so
+       nothing can cross the link port at the first edge after it, and the discard is
+       decided at the fall. The cases still check the placement, the discard and the frames
+       after the reset. A third flop on the link domain's synchronizer passes all 12 runs
+       of the grade at 8.0 ns.
+     - run bench-reset-edges, fault third_link_reset_flop (a miss)
+   * - DR-77
+     - medium
+     - The ring reset's cases at a ``clk_core`` edge check nothing tied to the release, and
+       those at a ``clk_ring`` edge catch a reset that ends late but not one that ends early.
+     - Fixed for ``clk_ring``: each step adds a read sampled at the reset's last ring edge,
+       which must be lost. The ``clk_core`` cases stay, with the same limit as DR-76, since
+       the core side's copy ends long before any ring access reaches the core.
+     - ring_reset; faults single_ring_reset_flop and third_ring_reset_flop (both caught)
+   * - DR-78
+     - medium
+     - The core reset's cases at a ``clk_link`` edge come out the same whenever the link
+       side's copy of the reset ends, and the grant edge was printed, not measured.
+     - The grant edge is now measured and must be link edge +3. The link side takes the
+       grant whatever its copy of the reset does, so that copy's length stays unobserved,
+       listed as a limit.
+     - core_reset
+   * - DR-79
+     - medium
+     - The port layer reads ``rst_link_n`` 1 ns after each rising ``clk_link`` edge, and
+       ``link_reset_at_word`` drops the reset at exactly that instant. The ring master's
+       queue flush races its drive the same way.
+     - Fixed: the link and ring resets also keep 50 ps from 1 ns after a rising edge of
+       their clock, and the monitor fails a change at that instant.
+     - link_reset, queue, ring_reset; the monitor seen failing with the guard removed
+   * - DR-80
+     - medium
+     - The frame that test_core_reset and the new cases check was taken at a rising
+       ``clk_link`` edge, where another block pops the same queue, so the pass depended on
+       the order of the two.
+     - Fixed: it is taken 0.1 ns after the falling edge at which the port layer queues it.
+     - core_reset
+   * - DR-81
+     - low
+     - A ring reset moved clear of a core edge can start after the ring-write sweep has
+       stopped waiting for it, and the first-frame case is then skipped silently.
+     - Fixed: the sweep waits until its placed reset has ended.
+     - ring_reset
+   * - DR-82
+     - low
+     - After test mode, the next ``clk_scan`` edge was predicted from the last hand pulse
+       and not from the free-running grid.
+     - Fixed: it is predicted on the grid.
+     - \-
+   * - DR-83
+     - low
+     - The clearance from the other clocks at a placed release was computed but not
+       checked, a counter was unused, and two printed edge numbers were fixed text.
+     - Fixed: each case checks the clearance at the release, the counter is removed, and the
+       printed edges are measured or verified.
+     - core_reset, ring_reset

@@ -546,11 +546,11 @@ release 2.0 channel mouths         the spine-side mouths of the channels of bank
                                    run over the router's planned capacity (988 tracks on 560
                                    edges at global route), never short of physical tracks;
                                    taller channels and fences did not lower it
-release 3.0 bench at 8.0 ns        bench runs held_reads,decision (seed 2) and curve,readback    release-3.0,
-                                   (seed 4) fail at exactly 8.0 ns, where the bench's 100 ns     g125-closure
-                                   core reset releases on a clk_core edge, and pass at 7.999
-                                   and 8.001 ns; their gate-level runs, coverage and mutants
-                                   are open with them, so release 3.0 is not signed off
+reset release cases                the bench's cases that release a reset 1 ps either side of    bench-reset-edges,
+                                   an edge pin the synchronizer's length only in the core and    design review DR-76,
+                                   ring domains; a third flop on the link domain's reset         DR-78
+                                   passes them, since nothing crosses the link port at the
+                                   first edge after a link reset
 release 3.0 channel mouths         as release 2.0's: 1,400 tracks over the planned capacity on   release-3.0,
                                    574 edges after the route's repairs, never short of tracks    g125-closure
 =================================  ============================================================  ======================

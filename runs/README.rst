@@ -6,7 +6,7 @@ Each run below decided something about the layout flow. Timing is the flow's own
 A dash means that the run did not reach the stage where the figure is taken. The rows
 lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure, release-1.0,
 eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen, release-1.2, compact-signoff-first,
-release-2.0, g125-closure and release-3.0 are synthesis and sign-off runs. Their timing is
+release-2.0, g125-closure, release-3.0 and bench-reset-edges are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 The `releases`_ record gives the history of each release, newest first, with the commit and
@@ -50,6 +50,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `g125-closure`_         sign-off       +0.228    0         +0.108     1,219 over, 0 short    0    trial 4, 32,443 cells, 72.4 %
 `g125-closure`_         sign-off       +0.485    0         +0.109     1,400 over, 0 short    0    trial 6, 32,443 cells, 72.7 %
 `release-3.0`_          sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; open
+`bench-reset-edges`_    sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; pass
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -82,4 +83,5 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _release-2.0: release-2.0.rst
 .. _g125-closure: g125-closure.rst
 .. _release-3.0: release-3.0.rst
+.. _bench-reset-edges: bench-reset-edges.rst
 .. _releases: releases.rst
