@@ -51,6 +51,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `g125-closure`_         sign-off       +0.485    0         +0.109     1,400 over, 0 short    0    trial 6, 32,443 cells, 72.7 %
 `release-3.0`_          sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; open
 `bench-reset-edges`_    sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; pass
+`release-3.0`_          sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; cut
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst

@@ -6,7 +6,9 @@ Run release-3.0 (commit 507caeb) left the 125 MHz grade open on two bench runs a
 coverage and mutants. Commits d93360c and 9cee968 change the bench so that no reset or test
 input is driven at an instant where a clock or a bench model samples it. The two runs now
 pass at 7.999, 8.0, 8.001 and 8.695 ns on the RTL and on both netlists of the grade. The RTL
-is unchanged. Commit 9cee968 holds the tb/ and eco/ to be locked for release 3.0.
+is unchanged. Commit 9cee968 holds the tb/ and eco/ to be locked for release 3.0; that bench
+was locked, and release 3.0 was cut with it from commit 78eb0f8 (run release-3.0, section
+Release cut).
 
 Diagnosis
 ---------

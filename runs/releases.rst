@@ -25,17 +25,21 @@ build/g125) synthesizes the patched copy at 8.0 ns at high effort and lays it ou
 fence for the ring node's register bus, clock root buffers, early SRAM clocks buffered, a
 0.3 ns repair margin and a 1.0 ns transition target. Its six trials are in run g125-closure.
 
-Release 3.0 is **signed off but not cut**. A clean checkout of commit 507caeb first ran
-``make signoff``: ``SIGNOFF PASS`` on the four earlier configurations and every project
-script on all five layouts, but the grade's run ended ``SIGNOFF OPEN`` on two bench runs that
-failed at exactly 8.0 ns, where the bench's core reset released on a ``clk_core`` edge (run
-release-3.0). The bench was then changed so that no reset or test input meets an edge that
-samples it (run bench-reset-edges), and a clean checkout of commit 9cee968, with the same
-RTL and layout, ran ``make signoff`` with ``SIGNOFF PASS`` on all five configurations and
-every project script. The release run (``--release``) waits for the bench of commit 9cee968
-to be locked. The release 3.0 figures in the README's targets table come from run
-release-3.0, its bench, coverage and mutant figures from run bench-reset-edges, and the
-README's picture (doc/layout.png) is its layout.
+Release 3.0 is **cut from commit 78eb0f8** (run release-3.0, section Release cut). A clean
+checkout of commit 507caeb first ran ``make signoff``: ``SIGNOFF PASS`` on the four earlier
+configurations and every project script on all five layouts, but the grade's run ended
+``SIGNOFF OPEN`` on two bench runs that failed at exactly 8.0 ns, where the bench's core
+reset released on a ``clk_core`` edge (run release-3.0, first attempt). The bench was then
+changed so that no reset or test input meets an edge that samples it (run
+bench-reset-edges), and a clean checkout of commit 9cee968, with the same RTL and layout,
+ran ``make signoff`` with ``SIGNOFF PASS`` on all five configurations and every project
+script. Once that bench was locked, a clean checkout of commit 78eb0f8 beside the locked
+limits, with an empty build folder, ran ``make signoff`` (135 minutes, ``SIGNOFF PASS`` on
+all five configurations and every project script, runs/signoff.csv unchanged) and ``signoff
+run signoff/tokay_rpo_125.toml --release`` on the same build (17 minutes, ``SIGNOFF PASS``,
+31 checks passed). The release 3.0 figures in the README's targets table come from that run,
+but for the held-read runs at periods other than 8.0 ns, which are run bench-reset-edges',
+and the README's picture (doc/layout.png) is its layout.
 
 Release 2.0
 -----------
