@@ -457,12 +457,15 @@ $(COMPACT_STAMPS)/gds.done: $(COMPACT_STAMPS)/gds.key
 		$(LAYOUT_CMD) flow/port_check.tcl 2>&1 | tee $(COMPACT_LOGS)/6_port_check.log
 	cp $< $@
 
-# Release 3.0, the 125 MHz grade: release 2.0's function and outline with clk_core at 8.0 ns
-# The same patched copy is synthesized at 8.0 ns and laid out as its own variant in its own
-# build folder, on release 2.0's floorplan (flow/g125 adds to flow/compact). Its constraints
-# are in constraints/g125.
+# Release 3.1, the 125 MHz grade: release 2.0's function and outline with clk_core at 8.0 ns
+# (release 3.0), and the seek table's two register sets behind clock gates (release 3.1).
+# The grade's own copy of the RTL takes both ECO patches and then the power patch, which no
+# other release takes. It is synthesized at 8.0 ns and laid out as its own variant in its
+# own build folder, on release 2.0's floorplan (flow/g125 adds to flow/compact). Its
+# constraints are in constraints/g125. Release 3.0 is built from its release commit.
 G125 := g125
-G125_PATCHES := $(COMPACT_PATCHES)
+POWER_PATCH := eco/power.patch
+G125_PATCHES := $(COMPACT_PATCHES) $(POWER_PATCH)
 G125_SDC := constraints/g125/flow.sdc
 G125_DIR := $(BUILD)/$(G125)
 G125_SRC := $(G125_DIR)/src
@@ -668,7 +671,7 @@ $(G125_CI)/checks.done: $(G125_STAMPS)/globalplace.done flow/checks.tcl
 	@grep -q "^Checks: passed" $(G125_CI)/checks.log
 	touch $@
 
-g125-early: g125-ci-flow eco2-source
+g125-early: g125-ci-flow g125-source
 	$(SIGNOFF) run signoff/tokay_rpo_125.toml -j $(SIGNOFF_JOBS) --early $(G125_CI)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/g125_early 2>&1 | tee $(G125_DIR)/early.log
 	@tail -1 $(G125_DIR)/early.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
 

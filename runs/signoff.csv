@@ -20,21 +20,21 @@ tokay_rpo,wire_length_um,2.73435e+06
 tokay_rpo_125,bench_decision_cycles,21
 tokay_rpo_125,bench_lanes,3
 tokay_rpo_125,bench_stream_mwords_per_s,31.25
-tokay_rpo_125,cell_area_um2,739513
+tokay_rpo_125,cell_area_um2,751142
 tokay_rpo_125,core_area_um2,2.58995e+06
 tokay_rpo_125,decision_excess_cycles,0.333333
 tokay_rpo_125,die_area_um2,2.75953e+06
-tokay_rpo_125,excepted_endpoints,13400
+tokay_rpo_125,excepted_endpoints,14270
 tokay_rpo_125,exceptions,31
-tokay_rpo_125,hold_slack_ns,0.108924
+tokay_rpo_125,hold_slack_ns,0.109203
 tokay_rpo_125,max_delays_ns,6
 tokay_rpo_125,multicycles,7
 tokay_rpo_125,period_ns,8
-tokay_rpo_125,power_mw,40.3736
-tokay_rpo_125,setup_slack_ns,0.485124
-tokay_rpo_125,synth_cells,32443
-tokay_rpo_125,timed_endpoints,39759
-tokay_rpo_125,wire_length_um,2.97044e+06
+tokay_rpo_125,power_mw,31.3418
+tokay_rpo_125,setup_slack_ns,0.318432
+tokay_rpo_125,synth_cells,32494
+tokay_rpo_125,timed_endpoints,41499
+tokay_rpo_125,wire_length_um,2.93391e+06
 tokay_rpo_compact,bench_decision_cycles,21
 tokay_rpo_compact,bench_lanes,3
 tokay_rpo_compact,bench_stream_mwords_per_s,28.752

@@ -1,6 +1,6 @@
-# Release 3.0, the 125 MHz grade: release 2.0's function and outline with clk_core at 8.0 ns
+# Release 3.1, the 125 MHz grade: release 3.0 (release 2.0's function and outline with clk_core at 8.0 ns) with the seek table's register sets behind clock gates
 include = ["signoff/tokay_rpo_125.limits.toml"]
-design = "eco/design125.json"
+design = "eco/design131.json"
 
 # Nine SRAMs and about 42,000 cells after scan, repair and spares
 patience = 4
@@ -127,6 +127,11 @@ min = 0.1
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# Release 3.1: a tenth less power than release 3.0's 40.37 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 36.3
 
 # Committed views
 # make g125-views writes them from the grade's layout, and the copies in views/g125/ must

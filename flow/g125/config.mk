@@ -14,9 +14,10 @@ export RING_BUS_Y0 = 1060
 export RING_BUS_X1 = 660
 export RING_BUS_Y1 = 1160
 
-# Repair margin: sign-off timed the long wires of the ring node's read mux about 0.25 ns
-# slower than the flow's own extraction, so every repair works to 0.3 ns of setup slack.
-export SETUP_SLACK_MARGIN = 0.3
+# Repair margin: sign-off times the long wires of the ring node's read mux up to 0.27 ns
+# slower than the flow's own extraction (release 3.1), so every repair works to 0.4 ns of
+# setup slack.
+export SETUP_SLACK_MARGIN = 0.4
 
 # Pins at release 2.0's places, from its committed abstract, so that the grade keeps its
 # footprint

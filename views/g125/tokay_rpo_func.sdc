@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.587 clk_link 1.130 clk_ring 0.353 clk_scan 1.448}
-        array set late_arrival {clk_core 1.754 clk_link 1.249 clk_ring 0.390 clk_scan 1.600}
+        array set early_arrival {clk_core 1.611 clk_link 1.116 clk_ring 0.454 clk_scan 1.466}
+        array set late_arrival {clk_core 1.781 clk_link 1.233 clk_ring 0.501 clk_scan 1.621}
     }
     typ {
-        array set early_arrival {clk_core 0.990 clk_link 0.699 clk_ring 0.220 clk_scan 0.906}
-        array set late_arrival {clk_core 1.094 clk_link 0.772 clk_ring 0.243 clk_scan 1.001}
+        array set early_arrival {clk_core 1.001 clk_link 0.688 clk_ring 0.285 clk_scan 0.911}
+        array set late_arrival {clk_core 1.106 clk_link 0.760 clk_ring 0.314 clk_scan 1.007}
     }
     fast {
-        array set early_arrival {clk_core 0.656 clk_link 0.458 clk_ring 0.147 clk_scan 0.603}
-        array set late_arrival {clk_core 0.725 clk_link 0.507 clk_ring 0.163 clk_scan 0.667}
+        array set early_arrival {clk_core 0.658 clk_link 0.450 clk_ring 0.188 clk_scan 0.612}
+        array set late_arrival {clk_core 0.727 clk_link 0.497 clk_ring 0.208 clk_scan 0.676}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.554 clk_link 1.094 clk_ring 0.353 clk_scan 1.449}
-        array set late_arrival {clk_core 1.718 clk_link 1.210 clk_ring 0.390 clk_scan 1.602}
+        array set early_arrival {clk_core 1.560 clk_link 1.049 clk_ring 0.454 clk_scan 1.476}
+        array set late_arrival {clk_core 1.724 clk_link 1.159 clk_ring 0.501 clk_scan 1.631}
     }
     typ {
-        array set early_arrival {clk_core 0.969 clk_link 0.682 clk_ring 0.220 clk_scan 0.902}
-        array set late_arrival {clk_core 1.071 clk_link 0.754 clk_ring 0.243 clk_scan 0.997}
+        array set early_arrival {clk_core 0.968 clk_link 0.657 clk_ring 0.285 clk_scan 0.915}
+        array set late_arrival {clk_core 1.070 clk_link 0.726 clk_ring 0.314 clk_scan 1.012}
     }
     fast {
-        array set early_arrival {clk_core 0.642 clk_link 0.451 clk_ring 0.147 clk_scan 0.596}
-        array set late_arrival {clk_core 0.710 clk_link 0.499 clk_ring 0.163 clk_scan 0.659}
+        array set early_arrival {clk_core 0.649 clk_link 0.436 clk_ring 0.188 clk_scan 0.599}
+        array set late_arrival {clk_core 0.717 clk_link 0.482 clk_ring 0.208 clk_scan 0.662}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"

@@ -1,30 +1,30 @@
 {
   "top": "tokay_rpo",
   "files": [
-    "build/eco2/src/rtl/tokay_rpo.v",
-    "build/eco2/src/rtl/scheduler.v",
-    "build/eco2/src/rtl/cmd_intake.v",
-    "build/eco2/src/rtl/window.v",
-    "build/eco2/src/rtl/desc_store.v",
-    "build/eco2/src/rtl/pos_tracker.v",
-    "build/eco2/src/rtl/seek_table.v",
-    "build/eco2/src/rtl/eval_lane.v",
-    "build/eco2/src/rtl/min_reduce.v",
-    "build/eco2/src/rtl/sched_ctrl.v",
-    "build/eco2/src/rtl/clock_gate.v",
-    "build/eco2/src/rtl/sram_desc.v",
-    "build/eco2/src/rtl/sector_stage.v",
-    "build/eco2/src/rtl/frame_builder.v",
-    "build/eco2/src/rtl/link_fifo.v",
-    "build/eco2/src/rtl/link_tx.v",
-    "build/eco2/src/rtl/sram_bank.v",
-    "build/eco2/src/rtl/sram_fifo.v",
-    "build/eco2/src/rtl/sync_2ff.v",
-    "build/eco2/src/rtl/ring_node.v",
-    "build/eco2/src/rtl/clock_ctrl.v",
-    "build/eco2/src/rtl/clock_mux.v",
-    "build/eco2/src/rtl/capture_select.v",
-    "build/eco2/src/rtl/reset_sync.v"
+    "build/g125/src/rtl/tokay_rpo.v",
+    "build/g125/src/rtl/scheduler.v",
+    "build/g125/src/rtl/cmd_intake.v",
+    "build/g125/src/rtl/window.v",
+    "build/g125/src/rtl/desc_store.v",
+    "build/g125/src/rtl/pos_tracker.v",
+    "build/g125/src/rtl/seek_table.v",
+    "build/g125/src/rtl/eval_lane.v",
+    "build/g125/src/rtl/min_reduce.v",
+    "build/g125/src/rtl/sched_ctrl.v",
+    "build/g125/src/rtl/clock_gate.v",
+    "build/g125/src/rtl/sram_desc.v",
+    "build/g125/src/rtl/sector_stage.v",
+    "build/g125/src/rtl/frame_builder.v",
+    "build/g125/src/rtl/link_fifo.v",
+    "build/g125/src/rtl/link_tx.v",
+    "build/g125/src/rtl/sram_bank.v",
+    "build/g125/src/rtl/sram_fifo.v",
+    "build/g125/src/rtl/sync_2ff.v",
+    "build/g125/src/rtl/ring_node.v",
+    "build/g125/src/rtl/clock_ctrl.v",
+    "build/g125/src/rtl/clock_mux.v",
+    "build/g125/src/rtl/capture_select.v",
+    "build/g125/src/rtl/reset_sync.v"
   ],
   "inc": [],
   "clocks": [
@@ -69,15 +69,15 @@
   "bench": {
     "top": "tokay_rpo_tb",
     "files": [
-      "build/eco2/src/tb/rpo_model.sv",
-      "build/eco2/src/tb/bench_pkg.sv",
-      "build/eco2/src/tb/formatter_model.sv",
-      "build/eco2/src/tb/port_layer.sv",
-      "build/eco2/src/tb/ring_master.sv",
-      "build/eco2/src/tb/tokay_rpo_tb.sv"
+      "build/g125/src/tb/rpo_model.sv",
+      "build/g125/src/tb/bench_pkg.sv",
+      "build/g125/src/tb/formatter_model.sv",
+      "build/g125/src/tb/port_layer.sv",
+      "build/g125/src/tb/ring_master.sv",
+      "build/g125/src/tb/tokay_rpo_tb.sv"
     ],
     "inc": [
-      "build/eco2/src/tb"
+      "build/g125/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -98,7 +98,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco2/src/tb/rpo_model.sv",
+  "model": "build/g125/src/tb/rpo_model.sv",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
