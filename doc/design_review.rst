@@ -797,3 +797,43 @@ answers refer to commit 9cee968, and the faults are those of tests/faults.
      - Fixed: each case checks the clearance at the release, the counter is removed, and the
        printed edges are measured or verified.
      - core_reset, ring_reset
+   * - DR-84
+     - high
+     - The seek table's shadow and active sets are cleared by the synchronous core reset.
+       Gated on the ring write and the commit copy alone, they see no edge during a 100 ns
+       core reset without a ring write, so the active set keeps the old curve where release
+       3.0 returns to zero, and decisions and read-back differ until the next COMMIT. Groups
+       on the FIFO reset would be exposed the same way.
+     - Fixed: each gate's enable holds the reset that its registers use (``rst |
+       reg_write_en`` and ``rst | commit_copy``). No group on another reset is gated.
+     - proof ``seek_table_gates`` against release 3.0's ``seek_table``, and seen failing with
+       ``rst`` left out of the active gate's enable; core_reset, reset_sweep and
+       reset_random on the release 3.1 RTL (run release-3.1)
+   * - DR-85
+     - high
+     - The grade took the same patches as the compact derivative, and its design file named
+       the copy shared with releases 1.2 and 2.0. A gate patched there makes 1.2 and 2.0
+       compare unchanged netlists with gated RTL, and one patched only in the layout's copy
+       leaves the grade's bench, coverage, mutants and rtl check on release 3.0's RTL.
+     - Fixed: ``eco/power.patch`` goes to the grade's own copy alone, after both ECO
+       patches, and eco/design131.json names that copy.
+     - ``make signoff``: the base, eco1, eco2 and compact rows of runs/signoff.csv unchanged;
+       the grade's bench, mutants, coverage and rtl check on the release 3.1 RTL
+   * - DR-86
+     - high
+     - The locked bench's test_mode run, also run on the final netlist, wants each chain's
+       first zero after exactly 903, 409 and 111 shifts. A registered enable or a
+       decision-active flop would lengthen a core chain, and the gate-level run would then
+       fail against a bench that cannot change.
+     - Fixed: the patch adds and removes no flop. Both enables are decoded from existing
+       registers (``rst``, ``bus_write_done``, ``commit_pending``, ``running``), and
+       synthesis keeps every register.
+     - sectors,test_mode on the RTL and in gate simulation of the final netlist, 5,953
+       registers as in release 3.0, and the scan flush (run release-3.1)
+   * - DR-87
+     - medium
+     - With the power target only in the README, a release 3.1 at 38 mW would still sign
+       off, and a miss could not stand in the pending list with its figure.
+     - Fixed: a goal on ``power_mw`` of at most 36.3 in signoff/tokay_rpo_125.toml beside
+       the headroom goals. The release is cut only with it met.
+     - sign-off of tokay_rpo_125 with the goal (run release-3.1)

@@ -41,7 +41,11 @@ models and mode SDC files.
 
 Release 3.0 has release 2.0's ports, registers, port behaviour, bench and cell name
 ``tokay_rpo``. It is synthesized and laid out again, so its cells, wires, timing models,
-power and GDS are its own, and its views are in views/g125.
+power and GDS are its own. Release 3.1 is release 3.0 with the seek table's register sets
+behind two clock gates, for 31.34 mW in place of 40.37 mW on the testbench's workload, with
+the same ports, pins, outline, clocks and budgets (specification, section Power recovery).
+It takes release 3.0's place in views/g125, and release 3.0 is rebuilt from its release
+commit (README, section Releases).
 
 Footprint
 ---------
@@ -54,7 +58,7 @@ Footprint                   Releases                    Abstract
 1,855.20 x 1,859.76 um      1.0, 1.0.1, 1.1, 1.2        views/ (1.1's LEF is 1.0's file;
                                                         1.2's has the same pins and
                                                         shapes in another order)
-1,838.88 x 1,500.66 um      2.0, 3.0                    views/compact, views/g125
+1,838.88 x 1,500.66 um      2.0, 3.0, 3.1               views/compact, views/g125
 ==========================  ==========================  =================================
 
 Release 3.0's abstract has release 2.0's outline, obstructions, supply straps and every
@@ -84,31 +88,32 @@ What the chip changes
   window stays at three ``clk_scan`` periods (120 ns), which holds twelve 8.0 ns periods and
   twelve link periods; shift stays at 25 MHz.
 - The chip reads views/g125: the three timing models, the three mode SDC files (their clock
-  periods, uncertainty and measured clock arrivals are release 3.0's), the LEF, and the GDS,
+  periods, uncertainty and measured clock arrivals are release 3.1's), the LEF, and the GDS,
   netlist and SPEF that ``make g125-views`` writes.
 
 Arcs and power
 --------------
 
 The models' arcs at the slow corner, at their smallest slew and load
-(``scripts/model_arcs.py`` on the committed views), worst pin of each group:
+(``scripts/model_arcs.py`` on the committed views, release 3.0's from its release commit),
+worst pin of each group:
 
-==============================  ============  ============
-Arc, worst pin, slow corner     Release 2.0   Release 3.0
-==============================  ============  ============
-``cmd_*`` setup                 0.628 ns      0.746 ns
-``servo_*`` setup               1.188 ns      1.784 ns
-``fmt_*`` setup                 1.583 ns      1.682 ns
-``disp_ready`` setup            1.972 ns      1.556 ns
-``disp_req`` setup              1.031 ns      0.296 ns
-``link_*`` inputs setup         1.540 ns      1.574 ns
-``ring_*`` setup                0.629 ns      0.598 ns
-``disp_*`` clock to output      4.247 ns      4.505 ns
-``fmt_*`` clock to output       4.757 ns      4.821 ns
-``link_*`` clock to output      2.746 ns      2.482 ns
-``cmd_ready`` clock to output   4.379 ns      3.963 ns
-``ring_*`` clock to output      1.047 ns      1.381 ns
-==============================  ============  ============
+==============================  ============  ============  ============
+Arc, worst pin, slow corner     Release 2.0   Release 3.0   Release 3.1
+==============================  ============  ============  ============
+``cmd_*`` setup                 0.628 ns      0.746 ns      0.386 ns
+``servo_*`` setup               1.188 ns      1.784 ns      1.024 ns
+``fmt_*`` setup                 1.583 ns      1.682 ns      1.190 ns
+``disp_ready`` setup            1.972 ns      1.556 ns      1.392 ns
+``disp_req`` setup              1.031 ns      0.296 ns      0.567 ns
+``link_*`` inputs setup         1.540 ns      1.574 ns      1.527 ns
+``ring_*`` setup                0.629 ns      0.598 ns      0.583 ns
+``disp_*`` clock to output      4.247 ns      4.505 ns      4.680 ns
+``fmt_*`` clock to output       4.757 ns      4.821 ns      4.751 ns
+``link_*`` clock to output      2.746 ns      2.482 ns      2.492 ns
+``cmd_ready`` clock to output   4.379 ns      3.963 ns      3.913 ns
+``ring_*`` clock to output      1.047 ns      1.381 ns      1.654 ns
+==============================  ============  ============  ============
 
 Setup is what the chip must give at the pin, clock-to-output what it receives, both counted
 from the edge at the block's clock pin. Every figure meets the budgets of the section Pins
@@ -131,6 +136,17 @@ flops and SRAMs (0.469 ns of skew), against 1.397 to 1.911 ns in release 2.0. Si
 mean register arrival is 1.705 ns at the slow corner, and the mode SDC files carry the early
 and late arrival of the register nearest it (1.587 and 1.754 ns). Figures from run
 release-3.0.
+
+Release 3.1's arcs meet the same budgets. With its mean ``clk_core`` arrival of 1.731 ns at
+the slow corner, the worst south output is valid at 4.751 ns (``fmt_ready``) where the
+budget wants it by 6.23 ns, and ``cmd_ready`` at 3.913 ns against 5.38 ns. The ring port's
+hold arc allows a change up to 0.167 ns before the edge. The chip must read the release 3.1
+models and SDC files, whose clock arrivals are the new layout's (``clk_core`` early and
+late 1.611 and 1.781 ns at the slow corner). Power on the same workload is 31.34 mW, of which
+the clock network takes 13.03 mW and the flops 15.90 mW, so a chip's supply for the block
+may drop by 9.0 mW at 125 MHz. The drop is 0.95 mV (0.079%) by sign-off and 5.09 mV (0.42%,
+VDD) by the strap-end script. The ``clk_core`` insertion runs from 1.387 to 1.898 ns over
+flops and SRAMs (0.511 ns of skew). Figures from run release-3.1.
 
 
 
@@ -479,7 +495,7 @@ A write that meets a core reset is still dropped and logged with cause 5.
 Open items
 ==========
 
-These are the block's known limits and the gaps in its checks, as of release 3.0. The From
+These are the block's known limits and the gaps in its checks, as of release 3.1. The From
 column names the run, commit or design review row behind each one.
 
 =================================  ============================================================  ======================
@@ -553,11 +569,18 @@ reset release cases                the bench's cases that release a reset 1 ps e
                                    first edge after a link reset
 release 3.0 channel mouths         as release 2.0's: 1,400 tracks over the planned capacity on   release-3.0,
                                    574 edges after the route's repairs, never short of tracks    g125-closure
+release 3.1 power                  only the seek table is gated; the lanes, ``link_tx`` and the  power-breakdown
+                                   ring node's core side stay on the free clock (estimated 4.7,
+                                   1.9 and 1.0 mW), and glitch power is outside the figure
+bench in the team's simulator      the locked bench's workload run fails one decision timing     power-breakdown
+                                   check there on release 3.0's RTL as on 3.1's, and passes in
+                                   Verilator, which sign-off uses; the cause is not analysed
+release 3.1 DRC                    the kit's extra rules and density were not run on it          release-3.1
 =================================  ============================================================  ======================
 
 Where the From column names a release, the figures come from that release's run, at commit
 bb11bb4 for releases 1.0.1 and 1.1, at commit 16c32e5 for release 1.2, at commit 0119871
-for release 2.0 and at commit 507caeb for release 3.0.
+for release 2.0, at commit 507caeb for release 3.0 and at commit 27a2e9e for release 3.1.
 
 
 Integrator's checklist

@@ -1199,8 +1199,9 @@ compact`` does, synthesizes them at 8.0 ns and lays them out as their own flow v
 constraints/g125. They are the block's files with the core period at 8.0 ns and its setup
 uncertainty at 0.24 ns, and the flow's own file also asks for 1.0 ns transitions. The grade
 has its own sign-off configuration (signoff/tokay_rpo_125.toml). It runs the locked bench,
-which carries both patches' runs, with the design file eco/design125.json: release 2.0's
-twelve runs at the bench's own period option ``+period_ns=8.0``. At 8.0 ns the bench's formatter delivers a word every four core cycles,
+which carries both patches' runs, with the design file of the grade's own copy of the RTL
+(eco/design131.json since release 3.1, section Power recovery): release 2.0's twelve runs at
+the bench's own period option ``+period_ns=8.0``. At 8.0 ns the bench's formatter delivers a word every four core cycles,
 31.25 M words/s, which is the locked stream limit. The goals are +0.1 ns setup and +0.05 ns
 hold, as for release 2.0.
 
@@ -1410,3 +1411,101 @@ sample it, later and never earlier, and fails a run on any such change that stil
 sampling edge. Its reset tests release each reset 1 ps either side of a rising edge of each
 clock it reaches. The two runs pass at 7.999, 8.0, 8.001 and 8.695 ns on the RTL and on both
 netlists, and the decision bound of 21 cycles is met at 8.0 ns (run bench-reset-edges).
+
+Power recovery (release 3.1)
+============================
+
+Release 3.1 is release 3.0 with the seek table's two register sets behind clock gates. Its
+function cycle for cycle, its pins and their places, the outline, clocks, modes, port
+budgets, layers, drop limit and every other limit of release 3.0 hold, and it takes release
+3.0's place in signoff/tokay_rpo_125.toml and views/g125. The target is at most 36.3 mW on
+the testbench's workload run at 8.0 ns (``+test=workload +seed=1 +period_ns=8.0``), a
+tenth under release 3.0's 40.37 mW, measured by sign-off's power check as for release 3.0
+(typical corner, extracted parasitics, the activity of a gate-level run of the workload).
+The configuration holds it as a goal on ``power_mw``, beside the headroom goals.
+
+Where the power goes
+--------------------
+
+In release 3.0 a flop that sees every clock edge takes about 5.3 uW at 125 MHz whether it
+loads or not, and one behind a closed gate almost nothing. Flops take 24.8 mW and clock
+buffers 12.3 mW of the 40.37 mW. The seek table's shadow set and active set, 844 flops each,
+run on the free clock and take 8.94 mW in their flops and about 2.3 mW of the leaf buffers.
+On the workload they change in 0.15% and 0.003% of the cycles. The shadow set loads only on
+a ring write and the active set only on the COMMIT copy, and the core reset clears both.
+Run power-breakdown gives the figures by unit, class and register group, and the other
+candidates, none of which the goal needed.
+
+Clock gates of the seek table
+-----------------------------
+
+``eco/power.patch`` gives ``seek_table`` two instances of the project's ``clock_gate``, the
+kit's latch-based gate with a test enable:
+
+=================  =======================  ===========================================  =====
+Gate               Enable                   Registers                                    Flops
+=================  =======================  ===========================================  =====
+``u_shadow_gate``  ``rst | reg_write_en``   ``shadow_start``, ``shadow_base``,           844
+                                            ``shadow_slope``, ``shadow_settle``,
+                                            ``shadow_head_switch``
+``u_active_gate``  ``rst | commit_copy``    ``active_start``, ``active_base``,           844
+                                            ``active_slope``, ``settle``,
+                                            ``head_switch``
+=================  =======================  ===========================================  =====
+
+Each enable holds the synchronous core reset that its registers use, so a core reset
+clears both sets on the same edges as in release 3.0, with or without a ring write. The
+enables are decoded from existing registers (the reset synchronizer, the ring node's
+``bus_write_done``, ``commit_pending`` and the decision's ``running``), so no flop is added or
+removed and the scan chains keep their lengths. ``commit_pending`` and the lookup registers
+stay on the free clock. The test enable is ``scan_en``, as for the window's gates, so in
+shift both gates pass ``clk_scan`` to every flop, and in capture they open on their
+functional enable. The patch applies to the grade's own copy of the RTL after both ECO
+patches, and no other release takes it. The design file eco/design131.json names that copy,
+so the grade's bench, coverage, mutants and rtl check run on the gated RTL.
+
+The proof ``seek_table_gates`` (tests/proofs) holds release 3.0's ``seek_table`` and release
+3.1's side by side, with the gate modelled as its latch and AND gate and the clock as a free
+input, and proves every output and every register of both sets equal at all times. The
+layout copies each new gate as it copies the window's (section Clock trees and insertion):
+a copy drives at most four flops within 100 um and stands at their middle, so the two gates
+become 222 and 221 copies. Their flops' clock pins see at most 114 ps of slew at the typical
+corner against the 150 ps limit, and the project's clock script counts them in insertion and
+skew with the other flops.
+
+Result
+------
+
+The first layout with the gates (trial 1) read 31.33 mW, but sign-off timed the ring node's
+read mux 0.27 ns slower than the flow's own extraction, and its setup slack was +0.121 ns,
+close to the +0.1 ns goal. With the flow's repair margin raised from 0.3 to 0.4 ns (trial 2,
+the chosen layout) the post-route repair sized that path, and the figures are (run
+release-3.1):
+
+================================  ======================  ======================
+Figure                            Release 3.0             Release 3.1
+================================  ======================  ======================
+power, workload at 8.0 ns         40.37 mW                31.34 mW
+sequential                        24.80 mW                15.90 mW
+clock network                     13.13 mW                13.03 mW
+switching                         7.30 mW                 6.56 mW
+macros                            1.697 mW                1.696 mW
+setup, worst mode and corner      +0.485 ns               +0.318 ns
+hold, worst mode and corner       +0.109 ns               +0.109 ns
+``clk_core`` insertion, skew      1.482 to 1.951 ns,      1.387 to 1.898 ns,
+(project's script, slow corner)   0.469 ns                0.511 ns
+``clk_link`` insertion, skew      up to 1.277 ns, 0.394   up to 1.249 ns, 0.394
+synthesized cells                 32,443                  32,494
+registers                         5,953                   5,953
+clock gate cells                  411                     846
+cell area, utilization            739,513 um2, 72.7%      751,142 um2, 73.2%
+drop, sign-off and own script     1.13 mV, 5.53 mV (VDD)  0.95 mV, 5.09 mV (VDD)
+================================  ======================  ======================
+
+The saving, 9.03 mW, is in the flops' clock pins (sequential power), against 9.2 mW
+estimated. The clock network's own figure hardly moves, because the gates and their
+copies take 0.82 mW more while the leaf buffers take 0.93 mW less. The worst setup path is
+now the segment select (``active_start`` into ``segment_offset``), and the ring read mux has
++0.728 ns by the path report. All twelve bench runs pass on the gated RTL and in gate
+simulation of the final netlist, and the eight scan chains keep 903 (five), 904, 409 and
+111 flops.

@@ -6,7 +6,7 @@ Each run below decided something about the layout flow. Timing is the flow's own
 A dash means that the run did not reach the stage where the figure is taken. The rows
 lanes-sizing, signoff-first, signoff-full1, signoff-final, floorplan-closure, release-1.0,
 eco1-readback, release-1.0.1, release-1.1, eco2-reset-seen, release-1.2, compact-signoff-first,
-release-2.0, g125-closure, release-3.0 and bench-reset-edges are synthesis and sign-off runs. Their timing is
+release-2.0, g125-closure, release-3.0, bench-reset-edges and release-3.1 are synthesis and sign-off runs. Their timing is
 sign-off's worst over the modes and corners, and their area is the synthesized cell count.
 
 The `releases`_ record gives the history of each release, newest first, with the commit and
@@ -52,6 +52,9 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `release-3.0`_          sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; open
 `bench-reset-edges`_    sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; pass
 `release-3.0`_          sign-off       +0.485    0         +0.109     \-                     0    32,443 cells, 72.7 %; cut
+`power-breakdown`_      sign-off       \-        \-        \-         \-                     \-   3.0's 40.37 mW by unit and group
+`release-3.1`_          sign-off       +0.121    0         +0.118     2,244 over, 200 short  0    trial 1, 32,494 cells, 31.33 mW
+`release-3.1`_          sign-off       +0.318    0         +0.109     1,037 over, 36 short   0    trial 2, 32,494 cells, 73.2 %, 31.34 mW
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -85,4 +88,6 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _g125-closure: g125-closure.rst
 .. _release-3.0: release-3.0.rst
 .. _bench-reset-edges: bench-reset-edges.rst
+.. _power-breakdown: power-breakdown.rst
+.. _release-3.1: release-3.1.rst
 .. _releases: releases.rst

@@ -15,6 +15,18 @@ flush, four-state start-up, controller simulation, floorplan and scan check), th
 check and the mutant proofs. It runs every check, then fails with a line naming each one
 that failed.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the seek table's shadow and active sets behind two clock
+gates, from ``eco/power.patch`` on the grade's own copy of the RTL after both ECO patches,
+and a repair margin of 0.4 ns. It takes release 3.0's place in ``make g125``, in
+signoff/tokay_rpo_125.toml (with eco/design131.json and a goal of at most 36.3 mW) and in
+views/g125. Run power-breakdown found where release 3.0's 40.37 mW go, and run release-3.1
+holds its two trials and the sign-off of the chosen layout at commit 27a2e9e: ``SIGNOFF
+PASS`` at 31.34 mW, setup +0.318 ns and hold +0.109 ns. The cut from a clean clone of commit bd8b080 is in progress (run release-3.1, section
+Release cut).
+
 Release 3.0
 -----------
 
