@@ -523,7 +523,8 @@ views' SPEF                        the router's extraction scaled by 1.12 and 0.
                                    sign-off's own
 controller simulation              no metastability model                                        make occ
 DRC                                density was never run; the kit's extra rules (862 rules)      every release,
-                                   ran only on release 3.0, with no marker                       g125-closure
+                                   ran only on releases 3.0 and 3.1, with no marker              g125-closure,
+                                                                                                 release-3.1
 floorplan check                    CI reads the placed DEF, because CI stops at global           commit 8772560
                                    placement; make signoff reads the final DEF, for both
                                    floorplan checks
@@ -575,7 +576,6 @@ release 3.1 power                  only the seek table is gated; the lanes, ``li
 bench in the team's simulator      the locked bench's workload run fails one decision timing     power-breakdown
                                    check there on release 3.0's RTL as on 3.1's, and passes in
                                    Verilator, which sign-off uses; the cause is not analysed
-release 3.1 DRC                    the kit's extra rules and density were not run on it          release-3.1
 =================================  ============================================================  ======================
 
 Where the From column names a release, the figures come from that release's run, at commit

@@ -166,7 +166,9 @@ floorplan check            release 2.0's 364 pins, final DEF            pass
 =========================  ===========================================  ====================
 
 Release 3.0's global route had ended 1,344 tracks over on 656 edges (52 short) by the same
-log line, against trial 2's 1,037 on 530.
+log line, against trial 2's 1,037 on 530. ``make g125-full-drc`` ran the kit's 862 extra
+rules on the same GDS outside sign-off (``decks.extra_rules`` on, drc alone, 1,410 s):
+``PASS drc``, with no marker.
 The cells take 751,142 um2 and utilization is 73.2% (release 3.0: 72.7%).
 
 .. image:: ../doc/layout.png
@@ -190,5 +192,5 @@ gated netlist exists only after a gate-level run. The proof models the gate's fu
 its timing, and compares RTL with RTL; the netlist rests on sign-off's equivalence and rtl
 checks. No other candidate of run power-breakdown was built. In the team's simulator the
 locked testbench's workload run fails a decision timing check on release 3.1's RTL as on
-release 3.0's (run power-breakdown), so the load rates were measured in Verilator. The kit's
-extra DRC rules and density were not run on release 3.1.
+release 3.0's (run power-breakdown), so the load rates were measured in Verilator. Density
+was not checked.
