@@ -29,16 +29,21 @@ of the active gate's enable.
 Trials
 ------
 
-Both trials ran the whole flow from synthesis and were judged by sign-off on the routed
-layout. The flow takes three minutes, so each was taken to GDS.
+Both trials ran the whole flow from synthesis, so each was taken to GDS (the flow takes
+three minutes) and judged by sign-off on the routed layout. Each was also judged at global
+route with the workload's activity: ``scripts/power/stage_power.tcl`` takes release 3.0's
+sign-off activity by pin name, gives each new gate's copies and flops the core clock times
+the gate's enable rate from the RTL monitor (0.00302 and 0.00145), and estimates wires from
+placement. On release 3.0's global route it reads 40.9 mW against sign-off's 40.37 mW.
 
-=====  =========================================  ========  ========  ========  =======================
-Trial  Change                                     Power     Setup     Hold      Worst setup path
-=====  =========================================  ========  ========  ========  =======================
-0      release 3.0                                40.37 mW  +0.485    +0.109    lane arithmetic
-1      the two gates                              31.33 mW  +0.121    +0.118    ring node's read mux
-2      as 1, repair margin 0.4 ns (chosen)        31.34 mW  +0.318    +0.109    segment select
-=====  =========================================  ========  ========  ========  =======================
+=====  ===================================  ==========  ========  ========  ========  =====================
+Trial  Change                               Global      Sign-off  Setup     Hold      Worst setup path
+                                            route
+=====  ===================================  ==========  ========  ========  ========  =====================
+0      release 3.0                          40.9 mW     40.37 mW  +0.485    +0.109    lane arithmetic
+1      the two gates                        32.2 mW     31.33 mW  +0.121    +0.118    ring node's read mux
+2      as 1, repair margin 0.4 ns (chosen)  32.2 mW     31.34 mW  +0.318    +0.109    segment select
+=====  ===================================  ==========  ========  ========  ========  =====================
 
 In trial 1 the seek table's flops sat about 110 um further west than in release 3.0
 (``shadow_*`` at a mean x of 399 um against 512 um), since placement now saw each set on a
@@ -186,9 +191,10 @@ release 3.0 stays the grade's release.
 What was not checked
 --------------------
 
-Power was judged on the routed layout by sign-off, not at placement or global route with
-the workload's activity, since the flow reaches GDS in three minutes and the activity of a
-gated netlist exists only after a gate-level run. The proof models the gate's function, not
+The global-route figures rest on release 3.0's activity and the RTL monitor's enable rates,
+not on a gate-level run of the stage, and the router's own power report was not used for
+them, because on release 3.0's final database it reads 29.1 mW (13.3 mW in the flops, where
+sign-off reads 24.8 mW). The proof models the gate's function, not
 its timing, and compares RTL with RTL; the netlist rests on sign-off's equivalence and rtl
 checks. No other candidate of run power-breakdown was built. In the team's simulator the
 locked testbench's workload run fails a decision timing check on release 3.1's RTL as on
