@@ -55,6 +55,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `power-breakdown`_      sign-off       \-        \-        \-         \-                     \-   3.0's 40.37 mW by unit and group
 `release-3.1`_          sign-off       +0.121    0         +0.118     2,244 over, 200 short  0    trial 1, 32,494 cells, 31.33 mW
 `release-3.1`_          sign-off       +0.318    0         +0.109     1,037 over, 36 short   0    trial 2, 32,494 cells, 73.2 %, 31.34 mW
+`release-3.1`_          sign-off       +0.318    0         +0.109     \-                     0    32,494 cells, 73.2 %, 31.34 mW; cut
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst

@@ -8,9 +8,11 @@ power-breakdown found 11.2 mW in the two sets, which see every clock edge and ch
 0.15% and 0.003% of the cycles, and estimated 9.2 mW for gating them. Sign-off measured
 31.34 mW on the chosen layout, 9.03 mW less.
 
-The grade's configuration signs off on the chosen layout with the power goal met (section
-Sign-off on the chosen layout). The release is cut only once a clean clone gives ``SIGNOFF
-PASS`` in ``make signoff`` and in ``--release`` (section Release cut).
+Release 3.1 is **cut from commit 00d03d3** (section Release cut): from a clean clone beside
+the locked limits, with an empty build folder, ``make signoff SIGNOFF_RECORD=--record``
+gave ``SIGNOFF PASS`` on all five configurations with every own check, and ``signoff run
+signoff/tokay_rpo_125.toml --release`` on the same build then gave ``SIGNOFF PASS`` with the
+power goal met at 31.342 mW.
 
 Cause and fix
 -------------
@@ -183,10 +185,44 @@ The cells take 751,142 um2 and utilization is 73.2% (release 3.0: 72.7%).
 Release cut
 -----------
 
-A clean clone of commit bd8b080 beside the locked limits, with an empty build folder, runs
-``make signoff SIGNOFF_RECORD=--record``, to be followed by ``signoff run
-signoff/tokay_rpo_125.toml --release`` on the same build. Until both give ``SIGNOFF PASS``,
-release 3.0 stays the grade's release.
+Before the cut the lock was copied over the project's files (every file but tb/pending).
+No file changed, and ``signoff lock`` passed on all 12 locked files. A clean clone of
+commit bd8b080 beside the locked limits, with an empty build folder, ran ``make signoff
+SIGNOFF_RECORD=--record`` in 127 minutes (7,633 s). It ended::
+
+    SIGNOFF PASS tokay_rpo: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS tokay_rpo_eco1: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS tokay_rpo_eco2: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS tokay_rpo_compact: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS tokay_rpo_125: 30 passed; not applicable: frozen, levels, faults, record
+    sign-off PASSED: SIGNOFF PASS on base, eco1, eco2, compact and g125, and every own check on each
+
+All six proofs passed, ``seek_table_gates`` among them, and so did the three model checks
+and every own check on the five layouts. Afterwards the clone had no changed file. The 91
+rows of runs/signoff.csv were written again byte for byte, so the rows that commit 27a2e9e
+had recorded stand, and against release 3.0's commit 78eb0f8 only the grade's eight rows
+moved (cell area, excepted and timed endpoints, hold, power, setup, synthesized cells and
+wire length). The grade's final DEF equals the one of section Sign-off on the chosen layout
+(md5 b35a2e3d). The own checks on the grade repeated this record's figures: ``clk_core``
+insertion 1.387 to 1.898 ns with 0.511 ns of skew, drop VDD 5.09 mV and VSS 4.99 mV, model
+check within 25 ps, eight scan chains, eight controller simulation seeds and both four-state
+runs passing. The grade's bench took 41 s in all against the 40 s guide (a note).
+
+The clone was then moved on to commit 00d03d3, whose commits after bd8b080 change only
+documents, the power scripts, two proof cases and the tools' README, and ``signoff run
+signoff/tokay_rpo_125.toml --release`` ran on the same build in 922 s::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tokay_rpo_125: 31 passed; not applicable: frozen, levels, faults
+
+The report marks the run as a release and lists no check as not run. The goals read
+setup +0.31843 ns, hold +0.1092 ns and power 31.342 mW (at most 36.3). Coverage is 99.786%
+and 99.539%, and mutants 93.333% and 90.0% with survivors 14, 23, 92 and 109. The run left
+out, as printed: the kit's extra DRC rules ("this is a release of over 10,000 cells", run
+separately above), density, the insides of the SRAM black boxes, 124 of 20,614 rtl compare
+points resting on 20,000 random cycles, equivalence only with ``scan_en`` = 0, and crossings
+for structure only. signoff/pending holds no row. A clean-checkout ``.ci/run`` with an empty
+HOME passed in 16 minutes (978 s) on commit 00d03d3.
 
 What was not checked
 --------------------

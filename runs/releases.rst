@@ -24,8 +24,12 @@ and a repair margin of 0.4 ns. It takes release 3.0's place in ``make g125``, in
 signoff/tokay_rpo_125.toml (with eco/design131.json and a goal of at most 36.3 mW) and in
 views/g125. Run power-breakdown found where release 3.0's 40.37 mW go, and run release-3.1
 holds its two trials and the sign-off of the chosen layout at commit 27a2e9e: ``SIGNOFF
-PASS`` at 31.34 mW, setup +0.318 ns and hold +0.109 ns. The cut from a clean clone of commit bd8b080 is in progress (run release-3.1, section
-Release cut).
+PASS`` at 31.34 mW, setup +0.318 ns and hold +0.109 ns. Release 3.1 is **cut from commit 00d03d3** (run release-3.1, section Release cut): a clean
+checkout of commit bd8b080 beside the locked limits, with an empty build folder, ran ``make
+signoff`` (127 minutes, ``SIGNOFF PASS`` on all five configurations and every project script,
+runs/signoff.csv unchanged from commit 27a2e9e), and after moving on to commit 00d03d3, which
+changes no build input, ``signoff run signoff/tokay_rpo_125.toml --release`` on the same build
+(15 minutes, ``SIGNOFF PASS``, 31 checks passed). Release 3.0 is rebuilt from commit 78eb0f8.
 
 Release 3.0
 -----------
