@@ -66,6 +66,7 @@ equivalence: $(CI_DIR)/checks.done
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml
 
 # Own simulations in the simulator
+BENCH_SIM_CMD = tools/sim/bench.py
 XPROP_CMD = tools/sim/xprop.sh
 OCC_CMD = tools/sim/occ.sh
 SCAN_SHIFT_CMD = tools/sim/scan_shift.sh
