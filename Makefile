@@ -55,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PHONY_G125 := g125 g125-full-drc g125-views g125-trial g125-ci g125-ci-flow g125-early g125-source g125-synth g125-floorplan g125-globalplace g125-place g125-cts g125-globalroute g125-route g125-repair
 .PHONY: $(PHONY_G125)
 .PHONY: compact compact-views compact-trial compact-ci compact-ci-flow compact-early compact-source compact-synth compact-floorplan compact-globalplace compact-place compact-cts compact-globalroute compact-route compact-repair
-.PHONY: path-report bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run
+.PHONY: path-report bench early floorplan-check floorplan-check-final xprop xprop-netlist occ scan-shift clock-insertion ir-drop model-check signoff signoff-run bench-sim bench-cases g125-bench-sim
 all: gds
 
 SIGNOFF := signoff
@@ -66,9 +66,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # What CI runs: the bench and its checks, the flow through global placement, equivalence
 # of that netlist, the constraints on the placed design, and the floorplan and scan targets;
-# also the ECO patches and their benches, and the compact derivative and the 125 MHz grade
-# through global placement
-ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop occ compact-ci g125-ci
+# also the ECO patches and their benches, the compact derivative and the 125 MHz grade
+# through global placement, and the grade's bench in the team's simulator
+ci: bench eco-bench eco2-bench ci-flow equivalence early floorplan-check xprop occ compact-ci g125-ci g125-bench-sim
 
 # Stage keys: a stage runs again only when the content of its inputs changes. Only the
 # digests count, so a copy of the project and its build in another folder redoes nothing.
@@ -675,6 +675,10 @@ g125-early: g125-ci-flow g125-source
 	$(SIGNOFF) run signoff/tokay_rpo_125.toml -j $(SIGNOFF_JOBS) --early $(G125_CI)/$(DESIGN)_placed.def --out $(SIGNOFF_OUT)/g125_early 2>&1 | tee $(G125_DIR)/early.log
 	@tail -1 $(G125_DIR)/early.log | grep -qE "SIGNOFF (PARTIAL|PASS)"
 
+# The grade's bench in the team's simulator
+g125-bench-sim: $(G125_STAMPS)/source.done
+	$(MAKE) bench-sim LAYOUT=$(G125)
+
 g125-ci: g125-early
 	$(MAKE) floorplan-check LAYOUT=$(G125)
 
@@ -712,6 +716,7 @@ CHECK_OUT := $(BUILD)
 CHECK_RTL := $(CURDIR)/rtl
 CHECK_CONFIG := $(SIGNOFF_CONFIG)
 CHECK_NAME := tokay_rpo
+CHECK_DESIGN := design.json
 CHECK_SOURCE :=
 CHECK_LOGS := $(LOGS)
 FLOORPLAN_DEF ?= $(CI_DIR)/$(DESIGN)_placed.def
@@ -725,6 +730,7 @@ CHECK_OUT := $(BUILD)/$(ECO)
 CHECK_RTL := $(ECO_SRC)/rtl
 CHECK_CONFIG := signoff/tokay_rpo_$(ECO).toml
 CHECK_NAME := tokay_rpo_$(ECO)
+CHECK_DESIGN := eco/design.json
 CHECK_SOURCE := $(STAMPS)/eco-source.done
 CHECK_LOGS := $(LOGS)
 FLOORPLAN_DEF ?= $(ECO_RESULTS)/6_final.def
@@ -739,6 +745,7 @@ CHECK_OUT := $(BUILD)/$(ECO2)
 CHECK_RTL := $(ECO2_SRC)/rtl
 CHECK_CONFIG := signoff/tokay_rpo_$(ECO2).toml
 CHECK_NAME := tokay_rpo_$(ECO2)
+CHECK_DESIGN := eco/design2.json
 CHECK_SOURCE := $(STAMPS)/eco2-source.done
 CHECK_LOGS := $(ECO2_LOGS)
 FLOORPLAN_DEF ?= $(ECO2_RESULTS)/6_final.def
@@ -753,6 +760,7 @@ CHECK_OUT := $(COMPACT_DIR)/checks
 CHECK_RTL := $(COMPACT_SRC)/rtl
 CHECK_CONFIG := signoff/tokay_rpo_$(COMPACT).toml
 CHECK_NAME := tokay_rpo_$(COMPACT)
+CHECK_DESIGN := eco/design2.json
 CHECK_SOURCE := $(COMPACT_STAMPS)/source.done
 CHECK_LOGS := $(COMPACT_LOGS)
 FLOORPLAN_DEF ?= $(COMPACT_CI)/$(DESIGN)_placed.def
@@ -765,6 +773,7 @@ CHECK_OUT := $(G125_DIR)/checks
 CHECK_RTL := $(G125_SRC)/rtl
 CHECK_CONFIG := signoff/tokay_rpo_125.toml
 CHECK_NAME := tokay_rpo_125
+CHECK_DESIGN := eco/design131.json
 CHECK_SOURCE := $(G125_STAMPS)/source.done
 CHECK_LOGS := $(G125_LOGS)
 CHECK_SDC_DIR := constraints/g125
@@ -816,6 +825,16 @@ floorplan-check: $(FLOORPLAN_DONE)
 		$(FLOORPLAN_ENV) openroad -no_init -no_splash -exit $(FLOORPLAN_SCRIPT) 2>&1 | tee $(CHECK_OUT)/floorplan_check.log
 floorplan-check-final: $(CHECK_DONE)
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_RESULTS)/6_final.def FLOORPLAN_DONE=$(CHECK_DONE)
+
+# The bench's runs in the team's simulator, at the configuration's own core period
+BENCH_SIM_JOBS ?= 4
+bench-sim: $(CHECK_SOURCE)
+	$(BENCH_SIM_CMD) $(CHECK_DESIGN) $(CHECK_OUT)/bench_sim --jobs $(BENCH_SIM_JOBS)
+
+# Mutated copies that the bench must catch, in both simulators (tests/cases/bench_cases.txt)
+bench-cases: $(STAMPS)/eco2-source.done
+	scripts/bench_cases.py $(BUILD)/bench_cases --simulator $(BENCH_SIM_CMD) --source base=. --source eco2=$(ECO2_SRC) \
+		--jobs 3 --parallel 4
 
 # Four-state start-up check of the RTL
 xprop: $(CHECK_SOURCE)
@@ -870,7 +889,7 @@ mutant-proofs:
 # Whole sign-off from a clean checkout: every layout to GDS, the command on each, and the
 # own scripts on each. Every check runs even after one fails; the target then fails and
 # names each failed check. Only SIGNOFF PASS counts as a pass of the command.
-SIGNOFF_CHECKS := signoff-run clock-insertion ir-drop scan-shift xprop xprop-netlist occ floorplan-check-final
+SIGNOFF_CHECKS := signoff-run bench-sim clock-insertion ir-drop scan-shift xprop xprop-netlist occ floorplan-check-final
 SIGNOFF_LAYOUTS := base $(ECO) $(ECO2) $(COMPACT) $(G125)
 signoff:
 	$(MAKE) clean
@@ -888,6 +907,7 @@ signoff:
 	$(MAKE) model-check VIEWS_RESULTS=$(G125_RESULTS) VIEWS=$(G125_VIEWS) MODEL_DIR=$(G125_VIEWS) \
 		MODEL_CHECK=$(G125_DIR)/model_check || failed="$$failed model-check($(G125))"; \
 	$(MAKE) mutant-proofs || failed="$$failed mutant-proofs"; \
+	$(MAKE) bench-cases || failed="$$failed bench-cases"; \
 	if [ -n "$$failed" ]; then \
 		echo "sign-off FAILED:$$failed"; \
 		exit 1; \
