@@ -393,10 +393,10 @@ listed. Bench run held_reads,decision is the release 1.2 run of eco/design2.json
        again after a held read.
      - Section Register ring now gives it: a frame whose ring edge 2 comes at least six
        ring edges after the held sample edge is taken. That bound is derived from the RTL.
-       The bench checks only that frames before the held sample edge are refused and that
-       a later served frame carries its own value (refused up to L + 22, served from L + 25
-       in the sweep).
-     - bench run held_reads,decision, frames after a held read
+       From the bench in the team's simulator (DR-88) the held-read test checks it: in the
+       sweep ring edge 5 after the sample edge is refused and 6 is served.
+     - bench run held_reads,decision, frames after a held read; a ring node freed one edge
+       late fails it (run bench-simulators)
    * - DR-38
      - medium
      - A refused or lost clear was said to leave the bit "set", where it leaves it as it
@@ -745,8 +745,10 @@ answers refer to commit 9cee968, and the faults are those of tests/faults.
        nothing can cross the link port at the first edge after it, and the discard is
        decided at the fall. The cases still check the placement, the discard and the frames
        after the reset. A third flop on the link domain's synchronizer passes all 12 runs
-       of the grade at 8.0 ns.
-     - run bench-reset-edges, fault third_link_reset_flop (a miss)
+       of the grade at 8.0 ns. The start of the link reset is observed from DR-92 on, the
+       release stays a limit.
+     - run bench-reset-edges, fault third_link_reset_flop (a miss there, caught by the
+       DR-92 case in run bench-simulators)
    * - DR-77
      - medium
      - The ring reset's cases at a ``clk_core`` edge check nothing tied to the release, and
@@ -837,3 +839,67 @@ answers refer to commit 9cee968, and the faults are those of tests/faults.
      - Fixed: a goal on ``power_mw`` of at most 36.3 in signoff/tokay_rpo_125.toml beside
        the headroom goals. The release is cut only with it met.
      - sign-off of tokay_rpo_125 with the goal (run release-3.1)
+
+Bench in the team's simulator
+=============================
+
+The plan for the bench in the team's simulator was reviewed from the requirements, the plan,
+the bench, both ECO patches, the RTL wrappers, the Makefile, this table and the kit's models,
+by reading alone. Two bench races and the SRAM models' unconnected notifier were read there
+and later confirmed by run bench-simulators, which gives the causes found in the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-88
+     - high
+     - Both ECO patches carry bench hunks and create the held-read and read-back tests. With
+       them frozen, a bench fix near their context stops eco1, eco2, compact and the grade
+       from building, a race in the tests that they create cannot be fixed, and the DR-37
+       check has no place.
+     - Fixed: the bench hunks of both patches are regenerated against the changed bench and
+       hold the index fix and the DR-37 check. Their RTL hunks are byte for byte those of
+       release 3.1.
+     - ``make signoff`` of all five configurations, and a comparison of the patches' RTL
+       sections with commit 9eb2157 (run bench-simulators)
+   * - DR-89
+     - high
+     - Release 3.0, on whose RTL the failure was first seen, is not one of the five
+       configurations, so the changed bench would never judge it.
+     - Fixed: release 3.0's commit 78eb0f8 with the changed bench files and patches copied
+       over it runs its twelve runs in both simulators at 8.0 ns. The README says how it is
+       rebuilt against the lock.
+     - twelve runs of release 3.0 in each simulator (run bench-simulators)
+   * - DR-90
+     - high
+     - An RTL edit whose netlists stay the same still changes the frozen RTL, the locked
+       patches' context, the rtl check, coverage and the mutant draw.
+     - Fixed: rtl/ and the patches' RTL hunks do not change. The one cause found in the RTL
+       (the cross-lane compare's X from a lane without a valid slot) is an open item and
+       a release of its own.
+     - ``git diff 9eb2157 -- rtl`` empty, runs/signoff.csv unchanged by ``make signoff``
+   * - DR-91
+     - high
+     - A setting that turns off timing checks or takes the kit models' functional view can
+       hide a failure while its cause stays, and an integrator's default run still fails.
+     - Fixed: no such setting is used. Each was run and changed no result. The one setting
+       taken, registers started at 0, is named with the X it removes, the run is shown
+       failing without it and passing with it at the same edge, and the integration notes
+       give it.
+     - run bench-simulators, sections Causes and Settings
+   * - DR-92
+     - medium
+     - A case at the link reset's release cannot see the synchronizer length, since the
+       reset empties the FIFO and the port layer and nothing crosses the port at the first
+       edge after it.
+     - Fixed: the case watches the start instead. With a word waiting on the link,
+       ``link_tx_valid`` is 1 after the first ``clk_link`` edge after ``rst_link_n`` falls
+       and 0 after the second. The release side stays a limit.
+     - link_reset; one and three synchronizer flops both fail it in both simulators
+       (``make bench-cases``)

@@ -4,14 +4,14 @@ Tokay-RPO integration notes
 
 Tokay-RPO is delivered as one flat hard block, ``tokay_rpo``, of 1,855.20 x 1,859.76 um
 (die, 3.450 mm2) with a core of 1,805.28 x 1,806.84 um inside a 25 um margin, in IHP SG13G2.
-The outline was fixed at RTL freeze from 56% starting utilization. It sits between the drive's firmware processor
-(command port and register ring), the servo controller, the disk formatter and the SAS
-port layer. Ports and their behaviour are given in the Tokay-RPO interface specification,
-with the registers, ring frames, resets and every resource conflict. The Tokay-RPO
-specification gives the units, arithmetic, decision pipeline, memories, clocks and modes,
-floorplan, power grid and clock budgets, and the Tokay-RPO design review the faults found by
-working cases through the plan, with their fixes. These notes cover what the chip has to
-provide and check, and the hand-off views.
+The outline was fixed at RTL freeze from 56% starting utilization. It sits between the
+drive's firmware processor (command port and register ring), the servo controller, the disk
+formatter and the SAS port layer. Ports and their behaviour are given in the Tokay-RPO
+interface specification, with the registers, ring frames, resets and every resource
+conflict. The Tokay-RPO specification gives the units, arithmetic, decision pipeline,
+memories, clocks and modes, floorplan, power grid and clock budgets, and the Tokay-RPO
+design review the faults found by working cases through the plan, with their fixes. These
+notes cover what the chip has to provide and check, and the hand-off views.
 
 Release 1.1 is release 1.0 with one functional ECO, which adds read-only registers of the
 active seek set (ACTIVE_SETTLE, ACTIVE_HEAD_SWITCH, ACTIVE_START k, ACTIVE_BASE k and
@@ -117,14 +117,14 @@ Arc, worst pin, slow corner     Release 2.0   Release 3.0   Release 3.1
 
 Setup is what the chip must give at the pin, clock-to-output what it receives, both counted
 from the edge at the block's clock pin. Every figure meets the budgets of the section Pins
-and budgets at 8.0 ns. At the slow corner the mean register arrival of ``clk_core`` is
-1.70 ns after the pin's edge (sign-off), so a south input that uses its 3.5 ns outside arrives 5.20 ns
-after the pin's edge, where the worst south setup arc asks for it by 8.0 - 1.784 = 6.216 ns;
-a command input arrives at 6.05 ns against 8.0 - 0.746 = 7.254 ns. The worst south output is
-valid 4.821 ns after the pin's edge, where the budget wants it by 1.70 + 8.0 - 3.5 =
-6.20 ns, and ``cmd_ready`` at 3.963 ns against 5.35 ns. These margins are before the chip's
-own uncertainty and derates. The hold arcs are positive on every group but the ring port,
-whose inputs the model lets change up to 0.269 ns before the edge, as in release 2.0
+and budgets at 8.0 ns. At the slow corner the mean register arrival of ``clk_core`` is 1.70
+ns after the pin's edge (sign-off), so a south input that uses its 3.5 ns outside arrives
+5.20 ns after the pin's edge, where the worst south setup arc asks for it by 8.0 - 1.784 =
+6.216 ns; a command input arrives at 6.05 ns against 8.0 - 0.746 = 7.254 ns. The worst south
+output is valid 4.821 ns after the pin's edge, where the budget wants it by 1.70 + 8.0 - 3.5
+= 6.20 ns, and ``cmd_ready`` at 3.963 ns against 5.35 ns. These margins are before the
+chip's own uncertainty and derates. The hold arcs are positive on every group but the ring
+port, whose inputs the model lets change up to 0.269 ns before the edge, as in release 2.0
 (0.276 ns).
 
 Power at the typical corner with the testbench's workload at 8.0 ns is 40.37 mW against
@@ -258,9 +258,9 @@ asynchronous and needs no crossing logic of its own at these ports.
 
 The insertion delay below runs from each clock pin through the controller to every flop and
 SRAM clock pin, at the slow corner with the sign-off parasitics and the 5% late derate, from
-release 1.1 (make clock-insertion), which equal release 1.0's. The latency that the chip's tree must balance is the
-mean arrival at the block's registers, which the timing models and the mode SDC files carry
-as numbers for each corner.
+release 1.1 (make clock-insertion), which equal release 1.0's. The latency that the chip's
+tree must balance is the mean arrival at the block's registers, which the timing models and
+the mode SDC files carry as numbers for each corner.
 
 ==========  ==================  =========  ==========  ==========================
 Clock       Insertion (ns)      Skew (ns)  Limit (ns)  Mean arrival (ns), slow,
@@ -326,14 +326,14 @@ corner, under the functional SDC, for every input's setup and hold and every out
 clock-to-output delay. The tolerance is 25 ps. It covers the table interpolation (a few ps)
 and the clock driver, which sees the model's clock pin as one lumped capacitance but the
 netlist's pin behind its wire. In release 1.1 the largest difference is 20.1 ps
-(``ring_in_data[0]`` hold at the slow corner; release 1.0 had 19.4 ps), in release 2.0
-19.3 ps (``link_tx_data[50]`` at the slow corner) and in release 3.0 22.4 ps
-(``link_conn_words[6]`` clock to output at the slow corner). Every clk_link and clk_ring arc reads a little late in the
-model, so the chip should keep 25 ps of margin on those ports. The SDC bounds ``scan_en``,
-``scan_in``, ``scan_out`` and the three resets in the functional mode with latency-free
-``set_max_delay`` constraints. A model times these ports only against their clocks, so such a
-bound applied to the model also counts the block's insertion delay, and reads up to 1.5 ns
-off.
+(``ring_in_data[0]`` hold at the slow corner; release 1.0 had 19.4 ps), in release 2.0 19.3
+ps (``link_tx_data[50]`` at the slow corner) and in release 3.0 22.4 ps
+(``link_conn_words[6]`` clock to output at the slow corner). Every clk_link and clk_ring arc
+reads a little late in the model, so the chip should keep 25 ps of margin on those ports.
+The SDC bounds ``scan_en``, ``scan_in``, ``scan_out`` and the three resets in the functional
+mode with latency-free ``set_max_delay`` constraints. A model times these ports only against
+their clocks, so such a bound applied to the model also counts the block's insertion delay,
+and reads up to 1.5 ns off.
 
 
 The ECO changes no pin, but some ports' timing. Release 1.0's models, checked the same way
@@ -373,10 +373,10 @@ Top    VDD, VSS                                                  2      TopMetal
 
 Signal pins are on Metal2 and Metal3, and nothing of the block is above TopMetal1. The
 chip's logic may use up to the budget below outside the block, counted from the clock's mean
-arrival at the block's registers (the numbers in the mode SDC files). An input must arrive within its
-budget, and an output is ready a period minus its budget after the edge. The block was
-closed with ``sg13g2_buf_2`` driving every data input, ``sg13g2_buf_8`` every clock input,
-and 15 fF on every output.
+arrival at the block's registers (the numbers in the mode SDC files). An input must arrive
+within its budget, and an output is ready a period minus its budget after the edge. The
+block was closed with ``sg13g2_buf_2`` driving every data input, ``sg13g2_buf_8`` every
+clock input, and 15 fF on every output.
 
 ======================================  ==============  ====================
 Ports                                   Modes           Input and output
@@ -492,10 +492,30 @@ so firmware detects a dump of the active set that a core reset tore (section Rel
 A write that meets a core reset is still dropped and logged with cause 5.
 
 
+Simulation
+==========
+
+The block's RTL and its bench run in any simulator that takes SystemVerilog, with the kit's
+SRAM and cell models from the PDK in their default view and ``timescale`` 1ns/1ps. The kit
+models' ``$hold`` checks report on every SRAM access in a zero-delay run, because the
+address, data and enables change in the same time step as the macro's clock (about 25,000
+messages in the twelve runs). The models' notifier is read by nothing, so these messages
+never change data, and the runs give the same results with the checks off.
+
+Start registers and memories at 0, as the sign-off bench in Verilator starts (a random start
+was not run on the RTL). The setting of the team's simulator is in tools/README.rst, section
+Simulation. From X, a lane with no valid slot keeps an unknown access time, and the
+cross-lane minimum's compare then makes the winner and ``disp_data`` X, although the lane's
+valid bit decides in silicon. The bench fails 8 or 9 of its 12 runs that way. This is an
+open item of the RTL, planned for its own release. The chip's own four-state runs see
+``disp_data`` at X at the first dispatch after a decision in which a lane had no valid slot,
+until then.
+
 Open items
 ==========
 
-These are the block's known limits and the gaps in its checks, as of release 3.1. The From
+These are the block's known limits and the gaps in its checks, as of release 3.1 and the
+bench of run bench-simulators. The From
 column names the run, commit or design review row behind each one.
 
 =================================  ============================================================  ======================
@@ -546,10 +566,10 @@ ring write in a core reset         still acknowledged and dropped (logged with c
                                    ring port completes a write while the core is in reset;
                                    refusing it needs flops in the ring domain beyond a metal
                                    fix
-frames after a held read           the rule that a frame is taken from six ring edges after the  design review DR-37
-                                   held sample edge is derived from the RTL; the bench checks
-                                   only that earlier frames are refused and later ones served
-                                   with their own value
+frames after a held read           the rule that a frame is taken from six ring edges after the  design review DR-37,
+                                   held sample edge is derived from the RTL and checked by the   bench-simulators
+                                   held-read test; its converse, that an earlier frame is
+                                   refused, holds in the sweep but is not checked at each edge
 ring reset against a write         the core-side edge of a ring reset is not given exactly for   bench held_reads
                                    simulation, and the bench takes either outcome for a write
                                    carried out at that one edge
@@ -564,18 +584,24 @@ release 2.0 channel mouths         the spine-side mouths of the channels of bank
                                    edges at global route), never short of physical tracks;
                                    taller channels and fences did not lower it
 reset release cases                the bench's cases that release a reset 1 ps either side of    bench-reset-edges,
-                                   an edge pin the synchronizer's length only in the core and    design review DR-76,
-                                   ring domains; a third flop on the link domain's reset         DR-78
-                                   passes them, since nothing crosses the link port at the
-                                   first edge after a link reset
+                                   an edge pin the synchronizer's length only in the core and    bench-simulators,
+                                   ring domains; the link domain's length is pinned at the       design review DR-76,
+                                   start of its reset (DR-92), not at the release, since         DR-78, DR-92
+                                   nothing crosses the link port at the first edge after a
+                                   link reset; the far-domain copies are not observed
 release 3.0 channel mouths         as release 2.0's: 1,400 tracks over the planned capacity on   release-3.0,
                                    574 edges after the route's repairs, never short of tracks    g125-closure
 release 3.1 power                  only the seek table is gated; the lanes, ``link_tx`` and the  power-breakdown
                                    ring node's core side stay on the free clock (estimated 4.7,
                                    1.9 and 1.0 mW), and glitch power is outside the figure
-bench in the team's simulator      the locked bench's workload run fails one decision timing     power-breakdown
-                                   check there on release 3.0's RTL as on 3.1's, and passes in
-                                   Verilator, which sign-off uses; the cause is not analysed
+four-state simulation              from X the cross-lane compare makes ``disp_data`` X (section  bench-simulators
+                                   Simulation), so the bench's runs start registers at 0 in
+                                   both simulators; the fix is an RTL change of its own release
+bench process order                two orders that the simulator chooses remain: the quiet       bench-simulators
+                                   detection of ``drain`` when a ``clk_link`` fall meets a
+                                   ``clk_core`` rise (stimulus timing only), and a core and a
+                                   link reset forked onto one picosecond, where one count and
+                                   one check depend on which reset runs first
 =================================  ============================================================  ======================
 
 Where the From column names a release, the figures come from that release's run, at commit

@@ -1509,3 +1509,27 @@ now the segment select (``active_start`` into ``segment_offset``), and the ring 
 +0.728 ns by the path report. All twelve bench runs pass on the gated RTL and in gate
 simulation of the final netlist, and the eight scan chains keep 903 (five), 904, 409 and
 111 flops.
+
+Bench in the team's simulator
+=============================
+
+The bench gives the same verdict in the team's four-state simulator as in Verilator, which
+sign-off uses, for all five configurations and for release 3.0 at 8.0 ns (run
+bench-simulators). Three rules keep it so. History tables are indexed by part-selects of the
+edge count, because a size cast keeps the sign of a ``longint``. Processes that wake at one
+instant and share bench state run in one order that the bench sets itself: the formatter
+model's sampling and the frames of a coinciding ``clk_link`` edge come first in the
+core-side process, and every edge stamp taken at a core edge counts that edge. And registers
+and memories start at 0 in both simulators, because from X the cross-lane compare of
+``min_reduce`` turns the unknown access time of a lane without a valid slot into an unknown
+winner. That last point is a fault of the RTL in simulation, not in silicon, and it is
+planned as a release of its own.
+
+Two cases were added with this work. The link reset test puts a word on the link, holds
+``link_tx_ready`` low and wants ``link_tx_valid`` at 1 after the first ``clk_link`` edge
+after ``rst_link_n`` falls and at 0 after the second, which pins the length of the link
+domain's reset synchronizer at the start of the reset. The held-read test wants every frame
+whose ring edge 2 comes six or more ring edges after the held sample edge to be taken (the
+bound of the interface specification, section Register ring). The bench's runs in the team's
+simulator are part of ``make signoff`` for every configuration and of CI for the 125 MHz
+grade, and ``make bench-cases`` shows each new check failing on a mutated copy.

@@ -56,6 +56,7 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 `release-3.1`_          sign-off       +0.121    0         +0.118     2,244 over, 200 short  0    trial 1, 32,494 cells, 31.33 mW
 `release-3.1`_          sign-off       +0.318    0         +0.109     1,037 over, 36 short   0    trial 2, 32,494 cells, 73.2 %, 31.34 mW
 `release-3.1`_          sign-off       +0.318    0         +0.109     \-                     0    32,494 cells, 73.2 %, 31.34 mW; cut
+`bench-simulators`_     bench          \-        \-        \-         \-                     \-   12 of 12 runs in both simulators
 ======================  =============  ========  ========  =========  =====================  ===  ======================
 
 .. _first-placement: first-placement.rst
@@ -91,4 +92,5 @@ Run                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Global-rou
 .. _bench-reset-edges: bench-reset-edges.rst
 .. _power-breakdown: power-breakdown.rst
 .. _release-3.1: release-3.1.rst
+.. _bench-simulators: bench-simulators.rst
 .. _releases: releases.rst

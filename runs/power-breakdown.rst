@@ -160,4 +160,5 @@ FAIL`` on one decision timing check (``disp_valid at edge 4253, so the decision 
 edge 4232, where no start was possible``), and so does release 3.1's, where Verilator, which
 sign-off uses, passes, so the monitor runs in Verilator. That simulator also reports the
 kit's SRAM models failing their ``$hold`` checks at zero delay, which Verilator does not
-evaluate. The cause of the difference was not analysed.
+evaluate. The cause of the difference was not analysed here. Run bench-simulators found it
+later, in the bench's signed history indices and an X from a four-state start.
