@@ -308,6 +308,35 @@ fails and Verilator passes, and
 fails unless each is caught as ``tests/cases/bench_cases.txt`` says. ``make bench-sim`` on the
 bench of 9eb2157 gave 0 of 12 runs for every configuration (tables above).
 
+Sign-off
+--------
+
+A clean clone of commit 28e0c51 beside the locked limits, with an empty build folder, ran
+``make signoff`` in 153 minutes (on a machine shared with a CI run): ``SIGNOFF PASS`` on
+tokay_rpo, tokay_rpo_eco1, tokay_rpo_eco2, tokay_rpo_compact and tokay_rpo_125, every own
+check on each layout, the twelve runs of each configuration in the team's simulator, the
+model checks, the proofs and ``make bench-cases``. Of the figures in runs/signoff.csv only
+``power_mw`` of the four configurations at 8.695 ns moved, and it was recorded again
+(``signoff run ... --only power --record`` on the same build):
+
+==================  ===========  ===========
+Configuration       Before (mW)  After (mW)
+==================  ===========  ===========
+tokay_rpo           37.9791      37.9785
+tokay_rpo_eco1      38.0371      38.0365
+tokay_rpo_eco2      38.0468      38.0462
+tokay_rpo_compact   37.1249      37.1244
+tokay_rpo_125       31.3418      31.3418
+==================  ===========  ===========
+
+The cause is the edge stamps of ``drain`` and the waits, which now count the core edge at
+which they are taken. Verilator had run those test threads before the edge counter, so at
+8.695 ns the workload run now ends 40 ns later (284,907.7 against 284,867.7 ns at its final
+reset), and the activity that the power check uses covers 32,807 ``clk_core`` cycles
+against 32,802. A bench copy with only those stamps put back ends at the old instant. At
+8.0 ns the run is the same as before. Every other figure, the bench figures among them, is
+unchanged.
+
 What was not checked
 --------------------
 

@@ -12,7 +12,7 @@ tokay_rpo,hold_slack_ns,0.107598
 tokay_rpo,max_delays_ns,6
 tokay_rpo,multicycles,7
 tokay_rpo,period_ns,8.695
-tokay_rpo,power_mw,37.9791
+tokay_rpo,power_mw,37.9785
 tokay_rpo,setup_slack_ns,0.515735
 tokay_rpo,synth_cells,32429
 tokay_rpo,timed_endpoints,39509
@@ -48,7 +48,7 @@ tokay_rpo_compact,hold_slack_ns,0.076957
 tokay_rpo_compact,max_delays_ns,6
 tokay_rpo_compact,multicycles,7
 tokay_rpo_compact,period_ns,8.695
-tokay_rpo_compact,power_mw,37.1249
+tokay_rpo_compact,power_mw,37.1244
 tokay_rpo_compact,setup_slack_ns,0.416108
 tokay_rpo_compact,synth_cells,33128
 tokay_rpo_compact,timed_endpoints,39691
@@ -66,7 +66,7 @@ tokay_rpo_eco1,hold_slack_ns,0.107687
 tokay_rpo_eco1,max_delays_ns,6
 tokay_rpo_eco1,multicycles,7
 tokay_rpo_eco1,period_ns,8.695
-tokay_rpo_eco1,power_mw,38.0371
+tokay_rpo_eco1,power_mw,38.0365
 tokay_rpo_eco1,setup_slack_ns,0.139062
 tokay_rpo_eco1,synth_cells,33124
 tokay_rpo_eco1,timed_endpoints,39509
@@ -84,7 +84,7 @@ tokay_rpo_eco2,hold_slack_ns,0.107708
 tokay_rpo_eco2,max_delays_ns,6
 tokay_rpo_eco2,multicycles,7
 tokay_rpo_eco2,period_ns,8.695
-tokay_rpo_eco2,power_mw,38.0468
+tokay_rpo_eco2,power_mw,38.0462
 tokay_rpo_eco2,setup_slack_ns,0.117637
 tokay_rpo_eco2,synth_cells,33128
 tokay_rpo_eco2,timed_endpoints,39515
