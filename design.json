@@ -24,7 +24,8 @@
     "rtl/clock_ctrl.v",
     "rtl/clock_mux.v",
     "rtl/capture_select.v",
-    "rtl/reset_sync.v"
+    "rtl/reset_sync.v",
+    "rtl/scan_enable.v"
   ],
   "inc": [],
   "clocks": [

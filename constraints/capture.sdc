@@ -1,13 +1,14 @@
 # At-speed capture mode
 source constraints/clocks.sdc
 
-# Test mode, scan enable low
+# Test mode
+# scan_en is 0 through capture but is not held here, so that its paths through the test-mode
+# gate to every scan enable and clock gate are timed (Scan enable below).
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Clock controllers
-# scan_en at 0 already puts both selects on the gated functional clock. We hold the mux select
-# pins too, so the mode does not rest on how synthesis built that logic.
+# With scan_en at 0 both selects rest on the gated functional clock. We hold the mux select
+# pins, so the mode does not rest on how synthesis built that logic.
 set_case_analysis 1 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 1 [get_pins u_occ_link*u_mux*u_cell/S]
 
@@ -29,11 +30,21 @@ source constraints/ring_ports.sdc
 
 # Scan ports
 set scan_clock [at_mean_arrival clk_scan]
-set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$scan_clock -max 16.0 $scan_inputs
 set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
 set_input_delay {*}$ring_clock -max 16.0 [get_ports scan_in[7]]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_in[7]]
+
+# Scan enable
+# scan_en changes only between capture windows. Each controller passes its first pulse no
+# earlier than the third functional edge after the fall (two synchronizer flops and a state
+# step) and closes the gate before scan_en rises, so the enables only need to settle within a
+# functional period. We bound them as in the functional mode, and a change never meets a
+# capture edge, so hold is not checked.
+set_input_delay 0.0 -clock clk_scan [get_ports scan_en]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Chain tails
 # A capture changes a chain's tail on its own domain clock. The two pulses come by the fifth

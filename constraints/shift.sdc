@@ -1,9 +1,10 @@
 # Scan shift mode
 source constraints/clocks.sdc
 
-# Test mode, scan enable high
+# Test mode
+# scan_en is 1 throughout shift but is not held here, so that its paths through the test-mode
+# gate to every scan enable and clock gate are timed from the tester's budget below.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Clock controllers
 # The select follows each controller's state, which shows the gate closed throughout shift, so

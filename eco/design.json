@@ -24,7 +24,8 @@
     "build/eco/src/rtl/clock_ctrl.v",
     "build/eco/src/rtl/clock_mux.v",
     "build/eco/src/rtl/capture_select.v",
-    "build/eco/src/rtl/reset_sync.v"
+    "build/eco/src/rtl/reset_sync.v",
+    "build/eco/src/rtl/scan_enable.v"
   ],
   "inc": [],
   "clocks": [

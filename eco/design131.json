@@ -24,7 +24,8 @@
     "build/g125/src/rtl/clock_ctrl.v",
     "build/g125/src/rtl/clock_mux.v",
     "build/g125/src/rtl/capture_select.v",
-    "build/g125/src/rtl/reset_sync.v"
+    "build/g125/src/rtl/reset_sync.v",
+    "build/g125/src/rtl/scan_enable.v"
   ],
   "inc": [],
   "clocks": [

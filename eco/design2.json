@@ -24,7 +24,8 @@
     "build/eco2/src/rtl/clock_ctrl.v",
     "build/eco2/src/rtl/clock_mux.v",
     "build/eco2/src/rtl/capture_select.v",
-    "build/eco2/src/rtl/reset_sync.v"
+    "build/eco2/src/rtl/reset_sync.v",
+    "build/eco2/src/rtl/scan_enable.v"
   ],
   "inc": [],
   "clocks": [

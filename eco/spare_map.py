@@ -293,17 +293,25 @@ def main():
     def connect(name, pin, net):
         edits.append((name, pin, net))
 
-    # Read held in reset: the hold of a write during a pending copy, extended to every read in reset
+    # Read held in reset: the hold of a write in reset or during a pending copy, extended to
+    # every read in reset
     access_flop = layout.register(r'u_ring\.access\$.*')
     acknowledge_flop = layout.register(r'u_ring\.acknowledge\$.*')
-    hold = ~(bus_write & commit_pending & ~core_reset) & MASK
+    hold = ~(bus_write & (core_reset | commit_pending)) & MASK
     next_state_cells = (layout.cone_cells(layout.pin_net(access_flop, 'D'), 3)
                         | layout.cone_cells(layout.pin_net(acknowledge_flop, 'D'), 3))
     hold_pins = []
     for name in sorted(next_state_cells):
         master, pins = layout.instances[name]
         for pin, nets in pins.items():
-            if layout.design.direction(master, pin) == 'input' and layout.design.net_value(nets[0]) == hold:
+            # Synthesis may fold access into the hold, which matters only while access is 1, so
+            # the pin must also be on the gate that forms the done term
+            value = layout.design.net_value(nets[0])
+            outputs = [layout.design.net_value(out[0]) for out_pin, out in pins.items()
+                       if layout.design.direction(master, out_pin) == 'output']
+            done = access & hold & MASK
+            if (layout.design.direction(master, pin) == 'input' and value & access == hold & access
+                    and (done in outputs or ~done & MASK in outputs)):
                 hold_pins.append((name, pin, nets[0]))
     if not hold_pins or len({net for _, _, net in hold_pins}) != 1:
         sys.exit(f'spare_map: the hold net of the handshake is not one net: {hold_pins}')
@@ -313,7 +321,7 @@ def main():
     (hold_mux,) = layout.group_spares(group, ['sg13g2_mux2_1'])
     layout.added_loads[hold_net] = 1 - len(hold_pins)
     connect(hold_mux, 'A0', hold_net)
-    connect(hold_mux, 'A1', layout.tap(bus_write, layout.places[hold_mux], 'bus_write'))
+    # A1 stays on the group's tie-low, so the handshake holds every access in reset
     connect(hold_mux, 'S', layout.tap(core_reset, layout.places[hold_mux], 'core_rst'))
     connect(hold_mux, 'X', 'eco2_read_hold')
     new_nets.append('eco2_read_hold')
@@ -402,8 +410,10 @@ def main():
     report.append(f'RESET_SEEN flop: {seen_flop} on {leaf} ({len(layout.loads(leaf))} sinks before), '
                   f'{best[0]:.0f} um from its driver')
 
-    # Scan enable from the nearest scan_en buffer with room
+    # Scan enable from the nearest buffer with room on the test-mode gate's tree
     flop_place = layout.places[seen_flop]
+    gate = next(name for name in layout.instances if name.startswith('u_scan_enable'))
+    gate_net = layout.instances[gate][1]['X'][0]
     enables = []
     for name, (master, pins) in layout.instances.items():
         if 'SCE' in pins and not name.startswith('spare_'):
@@ -417,8 +427,8 @@ def main():
                     break
                 inverted ^= kind.group(1) == 'inv'
                 source = layout.instances[driver][1]['A'][0]
-            if source == 'scan_en' and not inverted and len(layout.loads(net)) < MAX_FANOUT and layout.low(net):
-                x, y = layout.place_of_net(net) if net != 'scan_en' else (0, 0)
+            if source == gate_net and not inverted and len(layout.loads(net)) < MAX_FANOUT and layout.low(net):
+                x, y = layout.place_of_net(net)
                 enables.append((abs(x - flop_place[0]) + abs(y - flop_place[1]), net))
     enable = min(enables)[1]
     connect(seen_flop, 'SCE', enable)
@@ -456,37 +466,60 @@ def main():
         report.append(f'Scan: chain {index}, {len(flops)} flops, from {flops[0]} to {flops[-1]}')
 
     # STATUS bit 14: RESET_SEEN into the holding register when STATUS is read
-    # The holding flop's next state is an O21AI whose B1 carries the read path, the block's
-    # worst setup path. Its OR side (~holding[14], load) is where RESET_SEEN joins: a mux
-    # feeds both OR inputs with ~holding[14] when there is no load, and with the NAND3 of
-    # load, STATUS select and RESET_SEEN when there is, so the read path gains no stage.
+    # The holding flop's next state is an O21AI, and the read path, the block's worst setup
+    # path, enters it on one pin. RESET_SEEN joins on the pins that carry the hold of the old
+    # value, so the read path gains no stage. Synthesis builds it in one of two ways:
+    # - read path on B1, (~holding[14], load) on the OR side: a mux feeds both OR inputs with
+    #   ~holding[14] when there is no load, and with the NAND3 of load, STATUS select and
+    #   RESET_SEEN when there is;
+    # - read path and ~load on the OR side, the NAND of holding[14] and ~load on B1: a mux feeds
+    #   B1 with that NAND when there is no load, and with the NAND2 of STATUS select and
+    #   RESET_SEEN when there is.
     holding_flop = layout.register(r'u_ring\.holding\[14\]\$.*')
     holding = layout.q(r'u_ring\.holding\[14\]\$.*')
     load = access & ~bus_write & MASK
     status_select = address_is(0x01) & ~core_reset & MASK
     next_gate = layout.design.driver[layout.pin_net(holding_flop, 'D')][0]
     next_master, next_pins = layout.instances[next_gate]
-    or_side = {pin: next_pins[pin][0] for pin in ('A1', 'A2')} if next_master.startswith('sg13g2_o21ai') else {}
+    if not next_master.startswith('sg13g2_o21ai'):
+        sys.exit(f'spare_map: the holding bit 14 next state is a {next_master}, not an O21AI')
+    or_side = {pin: next_pins[pin][0] for pin in ('A1', 'A2')}
     kept_net = [net for net in or_side.values() if layout.design.net_value(net) == ~holding & MASK]
     load_net = [net for net in or_side.values() if layout.design.net_value(net) == load]
-    if len(kept_net) != 1 or len(load_net) != 1:
-        sys.exit(f'spare_map: the holding bit 14 next state is not an O21AI of ~holding, load and the read path')
+    unload_net = [net for net in or_side.values() if layout.design.net_value(net) == ~load & MASK]
+    hold_b = layout.design.net_value(next_pins['B1'][0]) == ~(holding & ~load) & MASK
     near = layout.places[next_gate]
     group = layout.nearest_group(near)
-    status_nand, status_mux = layout.group_spares(group, ['sg13g2_nand3_1', 'sg13g2_mux2_1'])
-    layout.added_loads[load_net[0]] = layout.added_loads.get(load_net[0], 0) + 1
-    connect(status_nand, 'A', load_net[0])
-    connect(status_nand, 'B', layout.tap(status_select, layout.places[status_nand], 'the STATUS select'))
-    connect(status_nand, 'C', 'eco2_reset_seen')
-    connect(status_nand, 'Y', 'eco2_status_seen_n')
-    connect(status_mux, 'S', load_net[0])
-    connect(status_mux, 'A0', kept_net[0])
-    connect(status_mux, 'A1', 'eco2_status_seen_n')
-    connect(status_mux, 'X', 'eco2_holding_14_kept')
-    connect(next_gate, 'A1', 'eco2_holding_14_kept')
-    connect(next_gate, 'A2', 'eco2_holding_14_kept')
+    if len(kept_net) == 1 and len(load_net) == 1:
+        status_nand, status_mux = layout.group_spares(group, ['sg13g2_nand3_1', 'sg13g2_mux2_1'])
+        layout.added_loads[load_net[0]] = layout.added_loads.get(load_net[0], 0) + 1
+        connect(status_nand, 'A', load_net[0])
+        connect(status_nand, 'B', layout.tap(status_select, layout.places[status_nand], 'the STATUS select'))
+        connect(status_nand, 'C', 'eco2_reset_seen')
+        connect(status_nand, 'Y', 'eco2_status_seen_n')
+        connect(status_mux, 'S', load_net[0])
+        connect(status_mux, 'A0', kept_net[0])
+        connect(status_mux, 'A1', 'eco2_status_seen_n')
+        connect(status_mux, 'X', 'eco2_holding_14_kept')
+        connect(next_gate, 'A1', 'eco2_holding_14_kept')
+        connect(next_gate, 'A2', 'eco2_holding_14_kept')
+        pins_moved = 'A1 and A2'
+    elif len(unload_net) == 1 and hold_b:
+        status_nand, status_mux = layout.group_spares(group, ['sg13g2_nand2_1', 'sg13g2_mux2_1'])
+        layout.added_loads[unload_net[0]] = layout.added_loads.get(unload_net[0], 0) + 1
+        connect(status_nand, 'A', layout.tap(status_select, layout.places[status_nand], 'the STATUS select'))
+        connect(status_nand, 'B', 'eco2_reset_seen')
+        connect(status_nand, 'Y', 'eco2_status_seen_n')
+        connect(status_mux, 'S', unload_net[0])
+        connect(status_mux, 'A0', 'eco2_status_seen_n')
+        connect(status_mux, 'A1', next_pins['B1'][0])
+        connect(status_mux, 'X', 'eco2_holding_14_kept')
+        connect(next_gate, 'B1', 'eco2_holding_14_kept')
+        pins_moved = 'B1'
+    else:
+        sys.exit('spare_map: the holding bit 14 next state is an O21AI of neither known form')
     new_nets += ['eco2_status_seen_n', 'eco2_holding_14_kept']
-    report.append(f'STATUS bit 14: group {group}: {status_nand} {status_mux} into {next_gate} A1 and A2')
+    report.append(f'STATUS bit 14: group {group}: {status_nand} {status_mux} into {next_gate} {pins_moved}')
 
     # Apply to the netlist and compare with the resynthesized one
     for name, pin, net in edits:

@@ -31,6 +31,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CORE_UTILIZATION_TARGET = 56
 export CORE_MARGIN = 25
+# Core size of the outline frozen with the RTL at 56%
+export CORE_SIZE = 1805.28 1806.84
 # The floorplan sets the macros' keep-outs itself.
 export MACRO_PLACE_HALO = 0 0
 export PRE_PDN_TCL = $(LAYOUT_SCRIPTS)/scan.tcl

@@ -46,6 +46,11 @@ set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
+
+# A frozen outline stays when the netlist changes later, so the footprint is kept
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -31,7 +31,16 @@ if {[placed_share] < 0.5} {
   # Swap every functional flop for its scan twin
   # The twin has more pins, so each flop is made anew under its name. Exceptions on these flops
   # are dropped in this session only; later stages read the constraints again by name.
-  set scan_enable [port_net scan_en]
+  # Every scan enable hangs on the test-mode gate's output, so scan_en acts only in test mode
+  set scan_enable NULL
+  foreach inst [$block getInsts] {
+    if {[string match u_scan_enable* [$inst getName]]} {
+      set scan_enable [[$inst findITerm X] getNet]
+    }
+  }
+  if {$scan_enable eq "NULL"} {
+    error "Scan: no scan enable gate"
+  }
   set swapped 0
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_dfrbp(q?)_(\d)$} [[$inst getMaster] getName] -> only_q drive]} {

@@ -40,8 +40,6 @@ module ring_node #(
     localparam [7:0] ADDR_ERR_POP  = 8'h06;
     localparam [7:0] ADDR_ERR_CTRL = 8'h07;
 
-    localparam [3:0] CAUSE_RING_DROP = 4'd5;
-
     // Positions counted in clk_ring edges from the edge that accepts a frame
     localparam [3:0] POSITION_WRITE_REQUEST = 4'd4;
     localparam [3:0] POSITION_CONTROL_OUT   = 4'd5;
@@ -193,8 +191,6 @@ module ring_node #(
     wire        bus_read_done;
     wire        bus_write_done;
     reg  [31:0] read_value;
-    reg         drop_pending;
-    reg  [7:0]  drop_tag;
 
     reg  [11:0] log_entry [0:7];
     reg  [2:0]  log_head;
@@ -204,8 +200,6 @@ module ring_node #(
     wire        log_valid;
     wire        log_pop;
     wire        log_full;
-    wire        ring_err_valid;
-    wire        ring_err_ready;
     wire        event_valid;
     reg  [11:0] event_entry;
     wire        event_stored;
@@ -227,8 +221,9 @@ module ring_node #(
 
     // Core handshake. Only the ring reset clears it, so a core reset can never change the
     // holding register or drop the acknowledge while the ring side may still be sampling them.
-    // A request that meets a core reset is acknowledged without effect.
-    assign access_done = access & (core_rst | ~bus_write | ~commit_pending);
+    // A read that meets a core reset is acknowledged with zero data. A write has already left
+    // served, so it waits out the core reset and is carried out at the first edge after it.
+    assign access_done = access & (~bus_write | (~core_rst & ~commit_pending));
     assign bus_read_done = access_done & ~core_rst & ~bus_write;
     assign bus_write_done = access_done & ~core_rst & bus_write;
 
@@ -277,34 +272,16 @@ module ring_node #(
     assign reg_addr = bus_address;
     assign reg_write_data = bus_data;
 
-    // Dropped write, logged once the core reset has ended
-    always @(posedge clk_core) begin
-        if (ring_reset_core) begin
-            drop_pending <= 1'b0;
-            drop_tag <= 8'd0;
-        end else if (access_done & bus_write & core_rst) begin
-            drop_pending <= 1'b1;
-            drop_tag <= bus_address;
-        end else if (ring_err_ready) begin
-            drop_pending <= 1'b0;
-        end
-    end
-
-    assign ring_err_valid = drop_pending & ~core_rst;
-
     // Error sources in fixed priority
     assign sched_err_ready = ~core_rst;
     assign stage_err_ready = ~core_rst & ~sched_err_valid;
-    assign ring_err_ready = ~core_rst & ~sched_err_valid & ~stage_err_valid & ring_err_valid;
-    assign event_valid = ~core_rst & (sched_err_valid | stage_err_valid | ring_err_valid);
+    assign event_valid = ~core_rst & (sched_err_valid | stage_err_valid);
 
     always @(*) begin
         if (sched_err_valid) begin
             event_entry = {sched_err_cause, sched_err_tag};
-        end else if (stage_err_valid) begin
-            event_entry = {stage_err_cause, stage_err_tag};
         end else begin
-            event_entry = {CAUSE_RING_DROP, drop_tag};
+            event_entry = {stage_err_cause, stage_err_tag};
         end
     end
 

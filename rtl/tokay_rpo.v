@@ -57,6 +57,7 @@ module tokay_rpo #(
     // clocks and resets
     wire        core_clock;
     wire        link_clock;
+    wire        scan_enable;
     wire        core_capture;
     wire        link_capture;
     wire        core_rst;
@@ -134,10 +135,19 @@ module tokay_rpo #(
 
     assign scan_out = 8'd0;
 
+    // Scan enable
+    // Scan insertion hangs every scan flop's enable on this cell's output too, so scan_en acts
+    // only while test_mode is 1. Test controllers may share one scan_en net between blocks.
+    scan_enable u_scan_enable (
+        .scan_en(scan_en),
+        .test_mode(test_mode),
+        .enable(scan_enable)
+    );
+
     // clock control
     capture_select u_capture_select (
         .clk_scan(clk_scan),
-        .scan_en(scan_en),
+        .scan_en(scan_enable),
         .scan_in(scan_in[0]),
         .core_capture(core_capture),
         .link_capture(link_capture)
@@ -186,7 +196,7 @@ module tokay_rpo #(
     ) u_sched (
         .clk(core_clock),
         .rst(core_rst),
-        .scan_en(scan_en),
+        .scan_en(scan_enable),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_data(cmd_data),

@@ -19,10 +19,11 @@ source constraints/link_ports.sdc
 source constraints/ring_ports.sdc
 
 # Scan inputs
-# scan_en is free here and reaches both controllers' synchronizers and every scan enable. Its
-# bound keeps it settled well before the first capture pulse, which the controllers hold back by
-# their two synchronizer flops and a state step. scan_in carries no function in this mode and
-# gets the same bound. The clock only lets the paths count as constrained.
+# scan_en is free here and reaches both controllers' synchronizers. The test-mode gate holds
+# every scan enable, clock gate test enable and the capture select at 0 while test_mode is 0.
+# The bound keeps scan_en settled well before the first capture pulse, which the controllers
+# hold back by their two synchronizer flops and a state step. scan_in carries no function in
+# this mode and gets the same bound. The clock only lets the paths count as constrained.
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay 0.0 -clock clk_scan $test_inputs
 set_max_delay 6.0 -ignore_clock_latency -from $test_inputs
