@@ -1,5 +1,5 @@
 #!/bin/sh
-# Scan flush of the stitched netlist in Poppy; chain lengths come from the stitching log
+# Scan test of the stitched netlist in Poppy; chain lengths and last flops come from the stitching log
 set -eu
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -18,8 +18,18 @@ if [ "$(wc -l < "$out/chains.txt")" -ne 8 ]; then
 fi
 plusargs=$(sed -n 's/^Scan: chain \([0-9]*\), \([0-9]*\) flops.*/+length\1=\2/p' "$out/chains.txt" | tr '\n' ' ')
 
+# Last flop of each chain as a netlist path, chain 7 first: SCAN_TAIL(pin) is that pin of all eight
+tails=$(sort -t ' ' -k3,3nr "$out/chains.txt" | sed -n 's/^Scan: chain [0-9]*, [0-9]* flops, from .* to \(.*\)$/\1/p' | tr -d '\\')
+if [ "$(echo "$tails" | wc -l)" -ne 8 ]; then
+    echo "scan-shift: FAIL, eight last flops not found in $logs"
+    exit 1
+fi
+echo "$tails" | awk '{ printf "%s dut.\\%s .pin", (NR == 1 ? "`define SCAN_TAIL(pin) {" : ","), $0 } END { print "}" }' \
+    > "$out/chain_tails.v"
+
 {
     echo "$netlist"
+    echo "$out/chain_tails.v"
     echo "$root/tests/scan/scan_shift_tb.v"
     for macro in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
                  RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
@@ -35,7 +45,7 @@ status=0
 poppy sim -f "$out/files.f" --top scan_shift_tb --seed 1 -initreg random:7 -DFUNCTIONAL $plusargs \
     +sdf="$root/tests/cases/flop_delays.sdf" > "$out/scan_shift.log" 2>&1 || status=$?
 grep -E "^SCAN" "$out/scan_shift.log" || true
-if [ "$status" -ne 0 ] || ! grep -q "^SCAN PASS" "$out/scan_shift.log"; then
+if [ "$status" -ne 0 ] || grep -q "^SCAN FAIL" "$out/scan_shift.log" || ! grep -q "^SCAN PASS" "$out/scan_shift.log"; then
     echo "scan-shift: FAIL (see $out/scan_shift.log)"
     exit 1
 fi
