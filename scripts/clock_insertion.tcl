@@ -1,6 +1,6 @@
 # Clock insertion delay and skew per sink group, from the block pin through the controllers
 # Inputs by environment: LEF_FILES, LIB_FILES, DEF_FILE, SDC_FILE, optional SPEF_FILE, REPORT_FILE,
-# INSERTION_LIMIT_NS (2.7), SKEW_LIMIT_NS (0.6), CLOCKS (clk_core clk_link)
+# INSERTION_LIMIT_NS (2.7), SKEW_LIMIT_NS (0.6), CLOCKS (clk_core clk_link clk_ring)
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
@@ -33,7 +33,7 @@ set skew_limit 0.6
 if {[info exists ::env(SKEW_LIMIT_NS)]} {
     set skew_limit $::env(SKEW_LIMIT_NS)
 }
-set clock_names {clk_core clk_link}
+set clock_names {clk_core clk_link clk_ring}
 if {[info exists ::env(CLOCKS)]} {
     set clock_names $::env(CLOCKS)
 }
