@@ -88,10 +88,10 @@
       "+test=held_reads,decision +seed=2 +period_ns=8.0",
       "+test=ordering,decision +seed=3 +period_ns=8.0",
       "+test=curve,readback +seed=4 +period_ns=8.0",
-      "+test=sectors,test_mode +seed=5 +period_ns=8.0",
+      "+test=scan_enable,sectors,test_mode +seed=5 +period_ns=8.0",
       "+test=link_reset +seed=6 +period_ns=8.0",
       "+test=core_reset +seed=7 +period_ns=8.0",
-      "+test=ring_reset +seed=8 +period_ns=8.0",
+      "+test=ring_reset,held_writes +seed=8 +period_ns=8.0",
       "+test=reset_sweep +seed=9 +period_ns=8.0",
       "+test=reset_random +seed=10 +period_ns=8.0",
       "+test=segments +seed=11 +period_ns=8.0",

@@ -88,10 +88,10 @@
       "+test=held_reads,decision +seed=2",
       "+test=ordering +seed=3",
       "+test=curve,readback +seed=4",
-      "+test=sectors,test_mode +seed=5",
+      "+test=scan_enable,sectors,test_mode +seed=5",
       "+test=link_reset +seed=6",
       "+test=core_reset +seed=7",
-      "+test=ring_reset +seed=8",
+      "+test=ring_reset,held_writes +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=reset_random +seed=10",
       "+test=segments +seed=11",
