@@ -37,7 +37,7 @@ SCAN_CHAIN_LIMIT := $(shell sed -n 's/^export SCAN_CHAIN_LIMIT = //p' flow/confi
 SYNTH_INPUTS = $(RTL) $(wildcard $(dir $(SDC))*.sdc) $(SYNTH_SCRIPT_FILE) tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
-GLOBALPLACE_INPUTS = flow/config.mk flow/scan.tcl flow/ports.tcl
+GLOBALPLACE_INPUTS = flow/config.mk flow/scan.tcl flow/ports.tcl flow/pins.tcl
 PLACE_INPUTS = flow/config.mk
 CTS_INPUTS = flow/config.mk flow/clock_gates.tcl flow/cts.tcl
 GLOBALROUTE_INPUTS = flow/config.mk flow/route.tcl flow/route_ports.tcl flow/ports.tcl
@@ -83,7 +83,7 @@ $(STAMPS)/synth.key: FORCE
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
 	$(call stage_key,$< $(FLOORPLAN_INPUTS),floorplan)
 $(STAMPS)/globalplace.key: $(STAMPS)/floorplan.done FORCE
-	$(call stage_key,$< $(GLOBALPLACE_INPUTS),globalplace)
+	$(call stage_key,$< $(GLOBALPLACE_INPUTS) views/tokay_rpo.lef,globalplace)
 $(STAMPS)/place.key: $(STAMPS)/globalplace.done FORCE
 	$(call stage_key,$< $(PLACE_INPUTS),place)
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
@@ -268,9 +268,10 @@ ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(ECO2_RESULTS)/1_2_yosys.v -o $(ECO2_RESULTS)/1_2_yosys.sdc
 ECO2_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
-# Spare cells whose pins the held wiring of release 1.1 shuts in (run eco2, the router's
-# pin-access errors), so the mapping takes the next nearest
-ECO2_AVOID := spare_17_flop_16
+# Spare cells whose pins the held wiring shuts in (the router's pin-access errors), so the
+# mapping takes the next nearest: spare_17_flop_16 in release 1.2's layout (run eco2),
+# spare_2_13 in release 1.3's
+ECO2_AVOID := spare_17_flop_16 spare_2_13
 ECO2_CHANGED = u_ring\.access\$$.* u_ring\.acknowledge\$$.* u_ring\.holding\[14\]\$$.* u_ring\.reset_seen\$$.*
 
 $(STAMPS)/eco2-source.key: FORCE
@@ -380,7 +381,7 @@ $(COMPACT_STAMPS)/synth.key: $(COMPACT_STAMPS)/source.done FORCE
 $(COMPACT_STAMPS)/floorplan.key: $(COMPACT_STAMPS)/synth.done FORCE
 	$(call stage_key,$< $(COMPACT_FLOORPLAN_INPUTS),floorplan)
 $(COMPACT_STAMPS)/globalplace.key: $(COMPACT_STAMPS)/floorplan.done FORCE
-	$(call stage_key,$< $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl $(GLOBALPLACE_INPUTS),globalplace)
+	$(call stage_key,$< $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl views/compact/tokay_rpo.lef $(GLOBALPLACE_INPUTS),globalplace)
 $(COMPACT_STAMPS)/place.key: $(COMPACT_STAMPS)/globalplace.done FORCE
 	$(call stage_key,$< $(COMPACT_CONFIG) $(PLACE_INPUTS),place)
 $(COMPACT_STAMPS)/cts.key: $(COMPACT_STAMPS)/place.done FORCE
@@ -490,7 +491,7 @@ $(G125_STAMPS)/synth.key: $(G125_STAMPS)/source.done FORCE
 $(G125_STAMPS)/floorplan.key: $(G125_STAMPS)/synth.done FORCE
 	$(call stage_key,$< $(G125_FLOORPLAN_INPUTS),floorplan)
 $(G125_STAMPS)/globalplace.key: $(G125_STAMPS)/floorplan.done FORCE
-	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl flow/g125/fence.tcl flow/g125/pins.tcl views/compact/tokay_rpo.lef $(GLOBALPLACE_INPUTS),globalplace)
+	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) flow/compact/global_place.tcl flow/compact/fence.tcl flow/g125/fence.tcl views/compact/tokay_rpo.lef $(GLOBALPLACE_INPUTS),globalplace)
 $(G125_STAMPS)/place.key: $(G125_STAMPS)/globalplace.done FORCE
 	$(call stage_key,$< $(G125_CONFIG) $(COMPACT_CONFIG) $(PLACE_INPUTS),place)
 $(G125_STAMPS)/cts.key: $(G125_STAMPS)/place.done FORCE

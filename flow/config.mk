@@ -41,6 +41,9 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan.tcl
+# Pins at release 1.2's places, from its committed abstract, so that the footprint is kept
+export PIN_LEF = $(PROJECT_DIR)/views/tokay_rpo.lef
+export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/pins.tcl
 export SCAN_CHAINS_CORE = 6
 export SCAN_CHAIN_LIMIT = 903
 

@@ -28,6 +28,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS_COMPACT)/fence.tcl
 # before the chains are stitched
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS_COMPACT)/global_place.tcl
 
+# Pins at release 2.0's places, from its committed abstract, so that the footprint is kept
+export PIN_LEF = $(PROJECT_DIR)/views/compact/tokay_rpo.lef
+
 # The cells fill about 52% of the free area and the scheduler band about 57%.
 export PLACE_DENSITY = 0.64
 

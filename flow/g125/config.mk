@@ -19,10 +19,6 @@ export RING_BUS_Y1 = 1160
 # setup slack.
 export SETUP_SLACK_MARGIN = 0.4
 
-# Pins at release 2.0's places, from its committed abstract, so that the grade keeps its
-# footprint
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/g125/pins.tcl
-
 # Core SRAM clocks: with release 2.0's pins the routed tree put the first SRAM clock pin
 # 0.641 ns ahead of the latest core flop (trial 5), where the placement estimate that the
 # tree script judges by had read under its 0.45 ns threshold. Each core SRAM that leads the

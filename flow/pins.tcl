@@ -1,9 +1,9 @@
-# Pins at release 2.0's places
-# The grade keeps release 2.0's footprint, so that a chip can take either release: every
-# signal pin is placed where release 2.0's committed abstract has it, as fixed, and the pin
-# placer that follows has none left to move.
+# Pins at a committed abstract's places
+# A new layout keeps the footprint of the release it follows, so that a chip can take either:
+# every signal pin is placed where that release's committed abstract (PIN_LEF) has it, as
+# fixed, and the pin placer that follows has none left to move.
 
-set file [open $::env(PROJECT_DIR)/views/compact/tokay_rpo.lef]
+set file [open $::env(PIN_LEF)]
 set pin ""
 set layer ""
 set placed 0
@@ -32,6 +32,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$placed != $signals} {
-  error "Pins: $placed placed from release 2.0's abstract, $signals signal pins in the design"
+  error "Pins: $placed placed from $::env(PIN_LEF), $signals signal pins in the design"
 }
-puts "Pins: $placed pins at release 2.0's places"
+puts "Pins: $placed pins at the places of $::env(PIN_LEF)"
