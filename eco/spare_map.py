@@ -160,9 +160,16 @@ class Layout:
             chosen.append(sorted(names)[0])
         return chosen
 
+    def ties_low(self, group):
+        """A used spare leaves its group's tie nets, which are then routed again, so those nets
+        must have no wiring above Metal4 either."""
+        return all(self.low(f'spare_{group}_{level}') for level in ('low', 'high'))
+
     def nearest_group(self, near):
         best = None
         for group, names in self.groups().items():
+            if not self.ties_low(group):
+                continue
             x, y = self.places[names[0]]
             distance = abs(x - near[0]) + abs(y - near[1])
             if best is None or distance < best[0]:
@@ -313,22 +320,63 @@ def main():
             if (layout.design.direction(master, pin) == 'input' and value & access == hold & access
                     and (done in outputs or ~done & MASK in outputs)):
                 hold_pins.append((name, pin, nets[0]))
-    if not hold_pins or len({net for _, _, net in hold_pins}) != 1:
-        sys.exit(f'spare_map: the hold net of the handshake is not one net: {hold_pins}')
-    hold_net = hold_pins[0][2]
-    near = layout.place_of_net(hold_net)
-    group = layout.nearest_group(near)
-    (hold_mux,) = layout.group_spares(group, ['sg13g2_mux2_1'])
-    layout.added_loads[hold_net] = 1 - len(hold_pins)
+    # core_rst itself, from the reset flop or a buffer of it, since the random patterns cannot
+    # tell it from a gate that differs from it only on rare inputs
+    def reset_tap(near):
+        candidates = []
+        nets = [layout.pin_net(layout.register(r'u_rst_core\.u_sync\.stage2\$.*'), 'Q')]
+        while nets:
+            net = nets.pop()
+            count = len(layout.loads(net)) + layout.added_loads.get(net, 0) + 1
+            if count <= MAX_FANOUT and layout.low(net):
+                x, y = layout.place_of_net(net)
+                candidates.append((abs(x - near[0]) + abs(y - near[1]) + layout.span(net), net))
+            for name, pin in layout.loads(net):
+                master, pins = layout.instances[name]
+                if re.match(r'sg13g2_buf_\d+$', master):
+                    nets.append(pins['X'][0])
+        if not candidates:
+            sys.exit('spare_map: no buffer of core_rst has room for another load')
+        net = min(candidates)[1]
+        layout.added_loads[net] = layout.added_loads.get(net, 0) + 1
+        return net
+
+    # Either the hold is one net, which a mux turns off in reset (A1 stays on the group's
+    # tie-low), or it sits inside the gate of the done term, whose output the mux then forces
+    # off in reset instead
+    done = access & hold & MASK
+    if hold_pins and len({net for _, _, net in hold_pins}) == 1:
+        hold_net = hold_pins[0][2]
+        moved = hold_pins
+        group = layout.nearest_group(layout.place_of_net(hold_net))
+        (hold_mux,) = layout.group_spares(group, ['sg13g2_mux2_1'])
+    else:
+        done_nets = set()
+        for name in next_state_cells:
+            master, pins = layout.instances[name]
+            if re.match(r'sg13g2_(buf|inv)_\d+$', master):
+                continue
+            for pin, nets in pins.items():
+                if (layout.design.direction(master, pin) == 'output'
+                        and layout.design.net_value(nets[0]) in (done, ~done & MASK)):
+                    done_nets.add(nets[0])
+        if len(done_nets) != 1:
+            sys.exit(f'spare_map: neither one hold net {hold_pins} nor one done net {sorted(done_nets)}')
+        hold_net = done_nets.pop()
+        moved = [(name, pin, hold_net) for name, pin in layout.loads(hold_net)]
+        group = layout.nearest_group(layout.place_of_net(hold_net))
+        (hold_mux,) = layout.group_spares(group, ['sg13g2_mux2_1'])
+        if layout.design.net_value(hold_net) == ~done & MASK:
+            connect(hold_mux, 'A1', f'spare_{group}_high')
+    layout.added_loads[hold_net] = 1 - len(moved)
     connect(hold_mux, 'A0', hold_net)
-    # A1 stays on the group's tie-low, so the handshake holds every access in reset
-    connect(hold_mux, 'S', layout.tap(core_reset, layout.places[hold_mux], 'core_rst'))
+    connect(hold_mux, 'S', reset_tap(layout.places[hold_mux]))
     connect(hold_mux, 'X', 'eco2_read_hold')
     new_nets.append('eco2_read_hold')
-    for name, pin, _ in hold_pins:
+    for name, pin, _ in moved:
         connect(name, pin, 'eco2_read_hold')
-    report.append(f'read hold: {hold_mux} (group {group}) on {hold_net}, moves {len(hold_pins)} pins: '
-                  + ' '.join(f'{name}/{pin}' for name, pin, _ in hold_pins))
+    report.append(f'read hold: {hold_mux} (group {group}) on {hold_net}, moves {len(moved)} pins: '
+                  + ' '.join(f'{name}/{pin}' for name, pin, _ in moved))
 
     # RESET_SEEN clear: the ERR_CTRL write strobe and decode of the overflow clear, with bus_data[1]
     overflow_clear = write_strobe & address_is(0x07) & bus_data_0
@@ -381,7 +429,8 @@ def main():
     new_nets += ['eco2_clear_n', 'eco2_seen_kept_n', 'eco2_seen_next']
     report.append(f'RESET_SEEN next state: group {group}: {clear_nand} {keep_gate} {seen_nand}')
 
-    # RESET_SEEN flop on a clock leaf of the ring node's core side, with room for one more sink
+    # RESET_SEEN flop on a clock leaf of the ring node's core side, with room for one more sink,
+    # nearest both that leaf and its next-state gate, since its D wire is a core-cycle path
     root = clock_root(layout, layout.pin_net(access_flop, 'CLK'))
     leaves = set()
     for name, (master, pins) in layout.instances.items():
@@ -390,13 +439,16 @@ def main():
             if clock_root(layout, net) == root and len(layout.loads(net)) < MAX_FANOUT and layout.low(net):
                 leaves.add(net)
     best = None
+    sx, sy = layout.places[seen_nand]
     for net in sorted(leaves):
         x, y = layout.place_of_net(net)
         for group, names in layout.groups().items():
+            if not layout.ties_low(group):
+                continue
             for name in names:
                 if layout.instances[name][0] == 'sg13g2_sdfrbpq_1' and name not in layout.used | layout.avoid:
                     fx, fy = layout.places[name]
-                    distance = abs(fx - x) + abs(fy - y)
+                    distance = abs(fx - x) + abs(fy - y) + abs(fx - sx) + abs(fy - sy)
                     if best is None or distance < best[0]:
                         best = (distance, net, name)
     if best is None:
@@ -408,7 +460,7 @@ def main():
     connect(seen_flop, 'Q', 'eco2_reset_seen')
     new_nets.append('eco2_reset_seen')
     report.append(f'RESET_SEEN flop: {seen_flop} on {leaf} ({len(layout.loads(leaf))} sinks before), '
-                  f'{best[0]:.0f} um from its driver')
+                  f'{best[0]:.0f} um from its clock driver and next-state gate together')
 
     # Scan enable from the nearest buffer with room on the test-mode gate's tree
     flop_place = layout.places[seen_flop]
