@@ -12,6 +12,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 0 [get_pins u_occ_link*u_mux*u_cell/S]
 
+# The controllers' own flops run on the functional clocks and stay out of the chains, with
+# their scan input on D, so the scan enable selects between equal values there. scan_en also
+# reaches their synchronizers' first stages, the asynchronous crossing that the functional
+# mode bounds. Neither path is timed against the tester's clk_scan.
+set_false_path -from [get_ports scan_en] -to [get_cells {u_occ_core* u_occ_link*}]
+
 # Port budgets
 # The core and link registers shift on clk_scan, so their ports keep their budgets against it.
 source /opt/signoff/sdc.tcl

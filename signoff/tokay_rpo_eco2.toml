@@ -124,6 +124,19 @@ scheme = "other"
 from = ["u_capture_select.field"]
 reason = "capture domain select, loaded only in shift and static through capture; each controller reads it only after its own synchronized scan enable has fallen, at least two functional cycles after the last shift edge"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_en"]
+to = ["u_occ_core.u_scan_en_sync.stage1", "u_occ_link.u_scan_en_sync.stage1"]
+reason = "scan_en into each controller's two-flop synchronizer; every other load takes it through the test-mode gate, so in function, where test_mode is 0, only these stages see it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in[0]"]
+to = ["u_capture_select.field"]
+modes = ["func"]
+reason = "the capture select shifts scan_in[0] only while the test-mode gate's output is 1, and test_mode at 0 holds that output at 0 in function, so the field is static there"
+
 [decks]
 extra_rules = false
 
