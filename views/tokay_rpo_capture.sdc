@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.566 clk_link 1.388 clk_ring 0.365 clk_scan 1.411}
-        array set late_arrival {clk_core 1.731 clk_link 1.534 clk_ring 0.403 clk_scan 1.560}
+        array set early_arrival {clk_core 1.531 clk_link 1.360 clk_ring 0.212 clk_scan 1.395}
+        array set late_arrival {clk_core 1.692 clk_link 1.504 clk_ring 0.234 clk_scan 1.542}
     }
     typ {
-        array set early_arrival {clk_core 0.978 clk_link 0.875 clk_ring 0.230 clk_scan 0.877}
-        array set late_arrival {clk_core 1.081 clk_link 0.967 clk_ring 0.255 clk_scan 0.970}
+        array set early_arrival {clk_core 0.953 clk_link 0.856 clk_ring 0.135 clk_scan 0.868}
+        array set late_arrival {clk_core 1.053 clk_link 0.946 clk_ring 0.150 clk_scan 0.960}
     }
     fast {
-        array set early_arrival {clk_core 0.642 clk_link 0.590 clk_ring 0.156 clk_scan 0.582}
-        array set late_arrival {clk_core 0.710 clk_link 0.652 clk_ring 0.172 clk_scan 0.643}
+        array set early_arrival {clk_core 0.630 clk_link 0.573 clk_ring 0.091 clk_scan 0.581}
+        array set late_arrival {clk_core 0.697 clk_link 0.634 clk_ring 0.101 clk_scan 0.643}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -68,13 +68,14 @@ set_load 0.015 [all_outputs]
 # Routed clock trees
 set_propagated_clock [all_clocks]
 
-# Test mode, scan enable low
+# Test mode
+# scan_en is 0 through capture but is not held here, so that its paths through the test-mode
+# gate to every scan enable and clock gate are timed (Scan enable below).
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Clock controllers
-# scan_en at 0 already puts both selects on the gated functional clock. We hold the mux select
-# pins too, so the mode does not rest on how synthesis built that logic.
+# With scan_en at 0 both selects rest on the gated functional clock. We hold the mux select
+# pins, so the mode does not rest on how synthesis built that logic.
 set_case_analysis 1 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 1 [get_pins u_occ_link*u_mux*u_cell/S]
 
@@ -130,11 +131,21 @@ set_output_delay {*}$ring_clock -min [expr {0.0 - $late_arrival(clk_ring)}] $rin
 
 # Scan ports
 set scan_clock [list -clock clk_scan]
-set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$scan_clock -max [expr {16.0 + $late_arrival(clk_scan)}] $scan_inputs
 set_input_delay {*}$scan_clock -min [expr {0.0 + $early_arrival(clk_scan)}] $scan_inputs
 set_input_delay {*}$ring_clock -max [expr {16.0 + $late_arrival(clk_ring)}] [get_ports scan_in[7]]
 set_input_delay {*}$ring_clock -min [expr {0.0 + $early_arrival(clk_ring)}] [get_ports scan_in[7]]
+
+# Scan enable
+# scan_en changes only between capture windows. Each controller passes its first pulse no
+# earlier than the third functional edge after the fall (two synchronizer flops and a state
+# step) and closes the gate before scan_en rises, so the enables only need to settle within a
+# functional period. We bound them as in the functional mode, and a change never meets a
+# capture edge, so hold is not checked.
+set_input_delay 0.0 -clock clk_scan [get_ports scan_en]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Chain tails
 # A capture changes a chain's tail on its own domain clock. The two pulses come by the fifth

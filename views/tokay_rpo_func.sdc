@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.566 clk_link 1.388 clk_ring 0.365 clk_scan 1.411}
-        array set late_arrival {clk_core 1.731 clk_link 1.534 clk_ring 0.403 clk_scan 1.560}
+        array set early_arrival {clk_core 1.531 clk_link 1.360 clk_ring 0.212 clk_scan 1.395}
+        array set late_arrival {clk_core 1.692 clk_link 1.504 clk_ring 0.234 clk_scan 1.542}
     }
     typ {
-        array set early_arrival {clk_core 0.978 clk_link 0.875 clk_ring 0.230 clk_scan 0.877}
-        array set late_arrival {clk_core 1.081 clk_link 0.967 clk_ring 0.255 clk_scan 0.970}
+        array set early_arrival {clk_core 0.953 clk_link 0.856 clk_ring 0.135 clk_scan 0.868}
+        array set late_arrival {clk_core 1.053 clk_link 0.946 clk_ring 0.150 clk_scan 0.960}
     }
     fast {
-        array set early_arrival {clk_core 0.642 clk_link 0.590 clk_ring 0.156 clk_scan 0.582}
-        array set late_arrival {clk_core 0.710 clk_link 0.652 clk_ring 0.172 clk_scan 0.643}
+        array set early_arrival {clk_core 0.630 clk_link 0.573 clk_ring 0.091 clk_scan 0.581}
+        array set late_arrival {clk_core 0.697 clk_link 0.634 clk_ring 0.101 clk_scan 0.643}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -120,10 +120,11 @@ set_output_delay {*}$ring_clock -max [expr {16.0 - $early_arrival(clk_ring)}] $r
 set_output_delay {*}$ring_clock -min [expr {0.0 - $late_arrival(clk_ring)}] $ring_outputs
 
 # Scan inputs
-# scan_en is free here and reaches both controllers' synchronizers and every scan enable. Its
-# bound keeps it settled well before the first capture pulse, which the controllers hold back by
-# their two synchronizer flops and a state step. scan_in carries no function in this mode and
-# gets the same bound. The clock only lets the paths count as constrained.
+# scan_en is free here and reaches both controllers' synchronizers. The test-mode gate holds
+# every scan enable, clock gate test enable and the capture select at 0 while test_mode is 0.
+# The bound keeps scan_en settled well before the first capture pulse, which the controllers
+# hold back by their two synchronizer flops and a state step. scan_in carries no function in
+# this mode and gets the same bound. The clock only lets the paths count as constrained.
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay 0.0 -clock clk_scan $test_inputs
 set_max_delay 6.0 -ignore_clock_latency -from $test_inputs

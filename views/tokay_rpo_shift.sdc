@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.488 clk_link 1.401 clk_ring 0.365 clk_scan 1.411}
-        array set late_arrival {clk_core 1.645 clk_link 1.549 clk_ring 0.403 clk_scan 1.559}
+        array set early_arrival {clk_core 1.511 clk_link 1.366 clk_ring 0.212 clk_scan 1.394}
+        array set late_arrival {clk_core 1.670 clk_link 1.510 clk_ring 0.234 clk_scan 1.540}
     }
     typ {
-        array set early_arrival {clk_core 0.926 clk_link 0.879 clk_ring 0.230 clk_scan 0.878}
-        array set late_arrival {clk_core 1.023 clk_link 0.972 clk_ring 0.255 clk_scan 0.970}
+        array set early_arrival {clk_core 0.938 clk_link 0.857 clk_ring 0.135 clk_scan 0.865}
+        array set late_arrival {clk_core 1.036 clk_link 0.947 clk_ring 0.150 clk_scan 0.956}
     }
     fast {
-        array set early_arrival {clk_core 0.620 clk_link 0.590 clk_ring 0.156 clk_scan 0.575}
-        array set late_arrival {clk_core 0.685 clk_link 0.652 clk_ring 0.172 clk_scan 0.636}
+        array set early_arrival {clk_core 0.628 clk_link 0.576 clk_ring 0.091 clk_scan 0.570}
+        array set late_arrival {clk_core 0.694 clk_link 0.636 clk_ring 0.101 clk_scan 0.630}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -68,15 +68,22 @@ set_load 0.015 [all_outputs]
 # Routed clock trees
 set_propagated_clock [all_clocks]
 
-# Test mode, scan enable high
+# Test mode
+# scan_en is 1 throughout shift but is not held here, so that its paths through the test-mode
+# gate to every scan enable and clock gate are timed from the tester's budget below.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Clock controllers
 # The select follows each controller's state, which shows the gate closed throughout shift, so
 # both muxes pass clk_scan. The state comes from flops, so the select is held here by hand.
 set_case_analysis 0 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 0 [get_pins u_occ_link*u_mux*u_cell/S]
+
+# The controllers' own flops run on the functional clocks and stay out of the chains, with
+# their scan input on D, so the scan enable selects between equal values there. scan_en also
+# reaches their synchronizers' first stages, the asynchronous crossing that the functional
+# mode bounds. Neither path is timed against the tester's clk_scan.
+set_false_path -from [get_ports scan_en] -to [get_cells {u_occ_core* u_occ_link*}]
 
 # Port budgets
 # The core and link registers shift on clk_scan, so their ports keep their budgets against it.

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.612 clk_link 1.106 clk_ring 0.297 clk_scan 1.333}
-        array set late_arrival {clk_core 1.781 clk_link 1.222 clk_ring 0.328 clk_scan 1.473}
+        array set early_arrival {clk_core 1.560 clk_link 1.116 clk_ring 0.284 clk_scan 1.418}
+        array set late_arrival {clk_core 1.724 clk_link 1.234 clk_ring 0.314 clk_scan 1.567}
     }
     typ {
-        array set early_arrival {clk_core 0.997 clk_link 0.680 clk_ring 0.188 clk_scan 0.823}
-        array set late_arrival {clk_core 1.102 clk_link 0.752 clk_ring 0.208 clk_scan 0.910}
+        array set early_arrival {clk_core 0.960 clk_link 0.692 clk_ring 0.179 clk_scan 0.876}
+        array set late_arrival {clk_core 1.061 clk_link 0.765 clk_ring 0.198 clk_scan 0.968}
     }
     fast {
-        array set early_arrival {clk_core 0.646 clk_link 0.444 clk_ring 0.128 clk_scan 0.556}
-        array set late_arrival {clk_core 0.714 clk_link 0.491 clk_ring 0.141 clk_scan 0.615}
+        array set early_arrival {clk_core 0.624 clk_link 0.456 clk_ring 0.122 clk_scan 0.591}
+        array set late_arrival {clk_core 0.689 clk_link 0.504 clk_ring 0.134 clk_scan 0.653}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -120,10 +120,11 @@ set_output_delay {*}$ring_clock -max [expr {16.0 - $early_arrival(clk_ring)}] $r
 set_output_delay {*}$ring_clock -min [expr {0.0 - $late_arrival(clk_ring)}] $ring_outputs
 
 # Scan inputs
-# scan_en is free here and reaches both controllers' synchronizers and every scan enable. Its
-# bound keeps it settled well before the first capture pulse, which the controllers hold back by
-# their two synchronizer flops and a state step. scan_in carries no function in this mode and
-# gets the same bound. The clock only lets the paths count as constrained.
+# scan_en is free here and reaches both controllers' synchronizers. The test-mode gate holds
+# every scan enable, clock gate test enable and the capture select at 0 while test_mode is 0.
+# The bound keeps scan_en settled well before the first capture pulse, which the controllers
+# hold back by their two synchronizer flops and a state step. scan_in carries no function in
+# this mode and gets the same bound. The clock only lets the paths count as constrained.
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay 0.0 -clock clk_scan $test_inputs
 set_max_delay 6.0 -ignore_clock_latency -from $test_inputs

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.507 clk_link 1.057 clk_ring 0.297 clk_scan 1.468}
-        array set late_arrival {clk_core 1.666 clk_link 1.168 clk_ring 0.328 clk_scan 1.622}
+        array set early_arrival {clk_core 1.500 clk_link 1.085 clk_ring 0.284 clk_scan 1.417}
+        array set late_arrival {clk_core 1.658 clk_link 1.199 clk_ring 0.314 clk_scan 1.566}
     }
     typ {
-        array set early_arrival {clk_core 0.937 clk_link 0.658 clk_ring 0.188 clk_scan 0.905}
-        array set late_arrival {clk_core 1.036 clk_link 0.728 clk_ring 0.208 clk_scan 1.000}
+        array set early_arrival {clk_core 0.933 clk_link 0.675 clk_ring 0.179 clk_scan 0.871}
+        array set late_arrival {clk_core 1.031 clk_link 0.746 clk_ring 0.198 clk_scan 0.963}
     }
     fast {
-        array set early_arrival {clk_core 0.629 clk_link 0.435 clk_ring 0.128 clk_scan 0.584}
-        array set late_arrival {clk_core 0.695 clk_link 0.481 clk_ring 0.141 clk_scan 0.645}
+        array set early_arrival {clk_core 0.626 clk_link 0.444 clk_ring 0.122 clk_scan 0.564}
+        array set late_arrival {clk_core 0.692 clk_link 0.491 clk_ring 0.134 clk_scan 0.623}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -68,15 +68,22 @@ set_load 0.015 [all_outputs]
 # Routed clock trees
 set_propagated_clock [all_clocks]
 
-# Test mode, scan enable high
+# Test mode
+# scan_en is 1 throughout shift but is not held here, so that its paths through the test-mode
+# gate to every scan enable and clock gate are timed from the tester's budget below.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Clock controllers
 # The select follows each controller's state, which shows the gate closed throughout shift, so
 # both muxes pass clk_scan. The state comes from flops, so the select is held here by hand.
 set_case_analysis 0 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 0 [get_pins u_occ_link*u_mux*u_cell/S]
+
+# The controllers' own flops run on the functional clocks and stay out of the chains, with
+# their scan input on D, so the scan enable selects between equal values there. scan_en also
+# reaches their synchronizers' first stages, the asynchronous crossing that the functional
+# mode bounds. Neither path is timed against the tester's clk_scan.
+set_false_path -from [get_ports scan_en] -to [get_cells {u_occ_core* u_occ_link*}]
 
 # Port budgets
 # The core and link registers shift on clk_scan, so their ports keep their budgets against it.

@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.611 clk_link 1.116 clk_ring 0.454 clk_scan 1.466}
-        array set late_arrival {clk_core 1.781 clk_link 1.233 clk_ring 0.501 clk_scan 1.621}
+        array set early_arrival {clk_core 1.588 clk_link 1.114 clk_ring 0.391 clk_scan 1.377}
+        array set late_arrival {clk_core 1.755 clk_link 1.232 clk_ring 0.433 clk_scan 1.522}
     }
     typ {
-        array set early_arrival {clk_core 1.001 clk_link 0.688 clk_ring 0.285 clk_scan 0.911}
-        array set late_arrival {clk_core 1.106 clk_link 0.760 clk_ring 0.314 clk_scan 1.007}
+        array set early_arrival {clk_core 0.988 clk_link 0.688 clk_ring 0.247 clk_scan 0.859}
+        array set late_arrival {clk_core 1.092 clk_link 0.760 clk_ring 0.273 clk_scan 0.950}
     }
     fast {
-        array set early_arrival {clk_core 0.658 clk_link 0.450 clk_ring 0.188 clk_scan 0.612}
-        array set late_arrival {clk_core 0.727 clk_link 0.497 clk_ring 0.208 clk_scan 0.676}
+        array set early_arrival {clk_core 0.650 clk_link 0.450 clk_ring 0.165 clk_scan 0.563}
+        array set late_arrival {clk_core 0.719 clk_link 0.497 clk_ring 0.182 clk_scan 0.622}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -68,13 +68,14 @@ set_load 0.015 [all_outputs]
 # Routed clock trees
 set_propagated_clock [all_clocks]
 
-# Test mode, scan enable low
+# Test mode
+# scan_en is 0 through capture but is not held here, so that its paths through the test-mode
+# gate to every scan enable and clock gate are timed (Scan enable below).
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Clock controllers
-# scan_en at 0 already puts both selects on the gated functional clock. We hold the mux select
-# pins too, so the mode does not rest on how synthesis built that logic.
+# With scan_en at 0 both selects rest on the gated functional clock. We hold the mux select
+# pins, so the mode does not rest on how synthesis built that logic.
 set_case_analysis 1 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 1 [get_pins u_occ_link*u_mux*u_cell/S]
 
@@ -130,11 +131,21 @@ set_output_delay {*}$ring_clock -min [expr {0.0 - $late_arrival(clk_ring)}] $rin
 
 # Scan ports
 set scan_clock [list -clock clk_scan]
-set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$scan_clock -max [expr {16.0 + $late_arrival(clk_scan)}] $scan_inputs
 set_input_delay {*}$scan_clock -min [expr {0.0 + $early_arrival(clk_scan)}] $scan_inputs
 set_input_delay {*}$ring_clock -max [expr {16.0 + $late_arrival(clk_ring)}] [get_ports scan_in[7]]
 set_input_delay {*}$ring_clock -min [expr {0.0 + $early_arrival(clk_ring)}] [get_ports scan_in[7]]
+
+# Scan enable
+# scan_en changes only between capture windows. Each controller passes its first pulse no
+# earlier than the third functional edge after the fall (two synchronizer flops and a state
+# step) and closes the gate before scan_en rises, so the enables only need to settle within a
+# functional period. We bound them as in the functional mode, and a change never meets a
+# capture edge, so hold is not checked.
+set_input_delay 0.0 -clock clk_scan [get_ports scan_en]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Chain tails
 # A capture changes a chain's tail on its own domain clock. The two pulses come by the fifth

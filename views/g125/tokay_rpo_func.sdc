@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.611 clk_link 1.116 clk_ring 0.454 clk_scan 1.466}
-        array set late_arrival {clk_core 1.781 clk_link 1.233 clk_ring 0.501 clk_scan 1.621}
+        array set early_arrival {clk_core 1.588 clk_link 1.114 clk_ring 0.391 clk_scan 1.377}
+        array set late_arrival {clk_core 1.755 clk_link 1.232 clk_ring 0.433 clk_scan 1.522}
     }
     typ {
-        array set early_arrival {clk_core 1.001 clk_link 0.688 clk_ring 0.285 clk_scan 0.911}
-        array set late_arrival {clk_core 1.106 clk_link 0.760 clk_ring 0.314 clk_scan 1.007}
+        array set early_arrival {clk_core 0.988 clk_link 0.688 clk_ring 0.247 clk_scan 0.859}
+        array set late_arrival {clk_core 1.092 clk_link 0.760 clk_ring 0.273 clk_scan 0.950}
     }
     fast {
-        array set early_arrival {clk_core 0.658 clk_link 0.450 clk_ring 0.188 clk_scan 0.612}
-        array set late_arrival {clk_core 0.727 clk_link 0.497 clk_ring 0.208 clk_scan 0.676}
+        array set early_arrival {clk_core 0.650 clk_link 0.450 clk_ring 0.165 clk_scan 0.563}
+        array set late_arrival {clk_core 0.719 clk_link 0.497 clk_ring 0.182 clk_scan 0.622}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -120,10 +120,11 @@ set_output_delay {*}$ring_clock -max [expr {16.0 - $early_arrival(clk_ring)}] $r
 set_output_delay {*}$ring_clock -min [expr {0.0 - $late_arrival(clk_ring)}] $ring_outputs
 
 # Scan inputs
-# scan_en is free here and reaches both controllers' synchronizers and every scan enable. Its
-# bound keeps it settled well before the first capture pulse, which the controllers hold back by
-# their two synchronizer flops and a state step. scan_in carries no function in this mode and
-# gets the same bound. The clock only lets the paths count as constrained.
+# scan_en is free here and reaches both controllers' synchronizers. The test-mode gate holds
+# every scan enable, clock gate test enable and the capture select at 0 while test_mode is 0.
+# The bound keeps scan_en settled well before the first capture pulse, which the controllers
+# hold back by their two synchronizer flops and a state step. scan_in carries no function in
+# this mode and gets the same bound. The clock only lets the paths count as constrained.
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay 0.0 -clock clk_scan $test_inputs
 set_max_delay 6.0 -ignore_clock_latency -from $test_inputs

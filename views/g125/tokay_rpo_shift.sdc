@@ -14,16 +14,16 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.560 clk_link 1.049 clk_ring 0.454 clk_scan 1.476}
-        array set late_arrival {clk_core 1.724 clk_link 1.159 clk_ring 0.501 clk_scan 1.631}
+        array set early_arrival {clk_core 1.519 clk_link 1.081 clk_ring 0.391 clk_scan 1.444}
+        array set late_arrival {clk_core 1.679 clk_link 1.195 clk_ring 0.433 clk_scan 1.596}
     }
     typ {
-        array set early_arrival {clk_core 0.968 clk_link 0.657 clk_ring 0.285 clk_scan 0.915}
-        array set late_arrival {clk_core 1.070 clk_link 0.726 clk_ring 0.314 clk_scan 1.012}
+        array set early_arrival {clk_core 0.944 clk_link 0.672 clk_ring 0.247 clk_scan 0.896}
+        array set late_arrival {clk_core 1.043 clk_link 0.743 clk_ring 0.273 clk_scan 0.990}
     }
     fast {
-        array set early_arrival {clk_core 0.649 clk_link 0.436 clk_ring 0.188 clk_scan 0.599}
-        array set late_arrival {clk_core 0.717 clk_link 0.482 clk_ring 0.208 clk_scan 0.662}
+        array set early_arrival {clk_core 0.635 clk_link 0.445 clk_ring 0.165 clk_scan 0.588}
+        array set late_arrival {clk_core 0.701 clk_link 0.492 clk_ring 0.182 clk_scan 0.650}
     }
     default {
         error "tokay_rpo_corner is $tokay_rpo_corner, not one of slow typ fast"
@@ -68,15 +68,22 @@ set_load 0.015 [all_outputs]
 # Routed clock trees
 set_propagated_clock [all_clocks]
 
-# Test mode, scan enable high
+# Test mode
+# scan_en is 1 throughout shift but is not held here, so that its paths through the test-mode
+# gate to every scan enable and clock gate are timed from the tester's budget below.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Clock controllers
 # The select follows each controller's state, which shows the gate closed throughout shift, so
 # both muxes pass clk_scan. The state comes from flops, so the select is held here by hand.
 set_case_analysis 0 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 0 [get_pins u_occ_link*u_mux*u_cell/S]
+
+# The controllers' own flops run on the functional clocks and stay out of the chains, with
+# their scan input on D, so the scan enable selects between equal values there. scan_en also
+# reaches their synchronizers' first stages, the asynchronous crossing that the functional
+# mode bounds. Neither path is timed against the tester's clk_scan.
+set_false_path -from [get_ports scan_en] -to [get_cells {u_occ_core* u_occ_link*}]
 
 # Port budgets
 # The core and link registers shift on clk_scan, so their ports keep their budgets against it.
