@@ -93,7 +93,7 @@ $(STAMPS)/globalroute.key: $(STAMPS)/cts.done FORCE
 $(STAMPS)/route.key: $(STAMPS)/globalroute.done FORCE
 	$(call stage_key,$< $(ROUTE_INPUTS),route)
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
-	$(call stage_key,$< $(ECO_INPUTS),eco)
+	$(call stage_key,$< $(ECO_INPUTS),eco $(BASE_SETUP_MARGIN))
 $(STAMPS)/gds.key: $(STAMPS)/eco.done FORCE
 	$(call stage_key,$< $(GDS_INPUTS),gds)
 
@@ -143,10 +143,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Post-route repair: sizing and buffering, then an incremental route
+# Post-route repair: sizing and buffering, then an incremental route. Sign-off times the ring
+# node's read mux, whose weak gates drive long wires, up to 0.55 ns slower than the flow's
+# extraction, so setup is repaired to a margin that covers that.
+BASE_SETUP_MARGIN := 0.8
 repair: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.key
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SETUP_SLACK_MARGIN=$(BASE_SETUP_MARGIN)
 	cp $< $@
 
 # The finish reads 5_route.odb, so the ECO's result is copied there each time. The route

@@ -486,15 +486,18 @@ def main():
     connect(seen_flop, 'SCE', enable)
     report.append(f'scan enable: {enable}')
 
-    # Chain cut between the two neighbouring flops of a shortest core chain that lie nearest
+    # Chain cut between the two neighbouring flops that lie nearest, in the last of the shortest
+    # core chains, so that the longer chains come last as in a fresh stitch, which the
+    # testbench's scan test expects
     chains = trace_chains(layout)
     domain = clock_domain(layout, layout.pin_net(access_flop, 'CLK'))
     core_chains = {index: flops for index, flops in chains.items()
                    if all(clock_domain(layout, layout.pin_net(flop, 'CLK')) == domain for flop in flops)}
     shortest = min(len(flops) for flops in core_chains.values())
+    target = max(index for index, flops in core_chains.items() if len(flops) == shortest)
     best = None
     for index, flops in core_chains.items():
-        if len(flops) != shortest:
+        if index != target:
             continue
         for before, after in zip(flops, flops[1:]):
             if not layout.low(layout.pin_net(before, 'Q')):

@@ -34,5 +34,5 @@ export PIN_LEF = $(PROJECT_DIR)/views/compact/tokay_rpo.lef
 # The cells fill about 52% of the free area and the scheduler band about 57%.
 export PLACE_DENSITY = 0.64
 
-# RESET_SEEN's flop joins the core chains: 5,419 flops in six chains of 903 and 904
+# RESET_SEEN's flop joins the core chains: 5,410 flops in six chains of 901 and 902, at most 904
 export SCAN_CHAIN_LIMIT = 904
