@@ -14,12 +14,12 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.531 clk_link 1.360 clk_ring 0.212 clk_scan 1.395}
-        array set late_arrival {clk_core 1.692 clk_link 1.504 clk_ring 0.234 clk_scan 1.542}
+        array set early_arrival {clk_core 1.532 clk_link 1.360 clk_ring 0.212 clk_scan 1.395}
+        array set late_arrival {clk_core 1.693 clk_link 1.504 clk_ring 0.234 clk_scan 1.542}
     }
     typ {
         array set early_arrival {clk_core 0.953 clk_link 0.856 clk_ring 0.135 clk_scan 0.868}
-        array set late_arrival {clk_core 1.053 clk_link 0.946 clk_ring 0.150 clk_scan 0.960}
+        array set late_arrival {clk_core 1.054 clk_link 0.946 clk_ring 0.150 clk_scan 0.960}
     }
     fast {
         array set early_arrival {clk_core 0.630 clk_link 0.573 clk_ring 0.091 clk_scan 0.581}

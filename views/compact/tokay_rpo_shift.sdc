@@ -79,11 +79,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_occ_core*u_mux*u_cell/S]
 set_case_analysis 0 [get_pins u_occ_link*u_mux*u_cell/S]
 
-# The controllers' own flops run on the functional clocks and stay out of the chains, with
-# their scan input on D, so the scan enable selects between equal values there. scan_en also
-# reaches their synchronizers' first stages, the asynchronous crossing that the functional
-# mode bounds. Neither path is timed against the tester's clk_scan.
-set_false_path -from [get_ports scan_en] -to [get_cells {u_occ_core* u_occ_link*}]
+# The controllers' own flops run on the functional clocks and stay out of the chains. scan_en
+# is 1 throughout shift, so their synchronizers' first stages and their scan enables hold 1
+# here, as the mux selects do. The functional and capture modes bound scan_en's crossing into
+# those synchronizers.
+set_case_analysis 1 [get_pins {u_occ_core*u_scan_en_sync*stage1*/D u_occ_link*u_scan_en_sync*stage1*/D}]
+set_case_analysis 1 [get_pins {u_occ_core*u_scan_en_sync*stage1*/SCD u_occ_link*u_scan_en_sync*stage1*/SCD}]
+set_case_analysis 1 [get_pins {u_occ_core*/SCE u_occ_link*/SCE}]
 
 # Port budgets
 # The core and link registers shift on clk_scan, so their ports keep their budgets against it.
