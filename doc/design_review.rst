@@ -101,8 +101,9 @@ can name several tests.
        changing bits. A write pending across the reset was carried out or not depending on
        the cycle.
      - The core side of the handshake is cleared only by the ring reset and returns to
-       idle through the handshake. A write that meets a core reset is dropped and logged,
-       and the outcome of every phase is specified.
+       idle through the handshake. From releases 1.3, 2.1 and 3.2 a write that meets a core
+       reset is held and carried out after it (DR-33), where earlier releases drop and log
+       it. The outcome of every phase is specified.
      - bench run ring_reset, with a core reset in each cycle of a ring write and
        of a ring status read
    * - DR-10
@@ -357,12 +358,14 @@ listed. Bench run held_reads,decision is the release 1.2 run of eco/design2.json
      - high
      - A write that meets a core reset is still acknowledged during the reset, so the ring
        port completes a transfer while the logic behind it is in reset.
-     - Kept as the release 1.1 outcome, with the reason in the specification: refusing it
-       needs a ring-side copy of the core reset and a change of the ring-side state
-       machine, beyond the spare cells in metal. The write is not carried out and is
-       logged with cause 5, so firmware repeats it.
-     - bench run ring_reset (write swept over a core reset) and held_reads (writes in a
-       long reset)
+     - Fixed in releases 1.3, 2.1 and 3.2, which are new layouts. The core side holds the
+       write through the reset and carries it out at the first edge after it, so a write
+       whose frame left served takes effect after the reset. The handshake stays busy
+       meanwhile, so later frames for the node are refused and repeated. Nothing is dropped
+       or logged, and cause 5 is not used. Releases 1.2, 2.0, 3.0 and 3.1 keep the release
+       1.1 outcome (dropped and logged with cause 5).
+     - the bench's test of a ring write in a core reset (held, carried out after the reset,
+       nothing logged)
    * - DR-34
      - high
      - The gates listed for the RESET_SEEN next state (two NAND2, an O21AI, a NOR2 and an
@@ -903,3 +906,23 @@ and later confirmed by run bench-simulators, which gives the causes found in the
        and 0 after the second. The release side stays a limit.
      - link_reset; one and three synchronizer flops both fail it in both simulators
        (``make bench-cases``)
+   * - DR-93
+     - high
+     - A test controller that shares one ``scan_en`` net between blocks raises it while this
+       block runs in function (``test_mode`` at 0). Command B (access 5) is filed with
+       ``scan_en`` at 1 after command A (access 3000): every window entry's clock gate is
+       open, both entries take B's intake data, and A is dispatched first. In the netlist
+       every scan flop takes its scan input at each functional edge.
+     - Fixed in releases 1.3, 2.1 and 3.2: one kit AND cell gives ``scan_en & test_mode`` to
+       every scan flop's enable, every clock gate's test enable and the capture select.
+       Shift and capture hold only ``test_mode``, so the gate's paths are timed in both.
+     - bench run scan_enable (directed case and 800 toggles of ``scan_en`` in a random
+       workload); the scan test's functional phase, in which no chain may shift
+   * - DR-94
+     - medium
+     - The clock insertion script measured ``clk_core`` and ``clk_link`` only, and sign-off's
+       clock check holds just the port registers, so ``clk_ring``'s insertion and skew
+       against 2.7 and 0.6 ns were never measured on any layout.
+     - Fixed: the script measures all three functional clocks on every layout that
+       ``make signoff`` checks, and the specification's table gives ``clk_ring``.
+     - ``make clock-insertion`` on each layout (run releases-1.3-2.1-3.2)

@@ -35,6 +35,41 @@ out again on release 2.0's floorplan with release 2.0's footprint (section 125 M
 A chip that has placed release 2.0 can take release 3.0 in the same place, with new timing
 models and mode SDC files.
 
+Releases 1.3, 2.1 and 3.2 are new layouts of the three lines with two changes: ``scan_en``
+acts only while ``test_mode`` is 1, and a ring write that meets a core reset is held and
+carried out after the reset (section Releases 1.3, 2.1 and 3.2).
+
+
+Releases 1.3, 2.1 and 3.2
+=========================
+
+Release 1.3 is release 1.2's function with ECO 1 and ECO 2 made again on a new base layout,
+release 2.1 is the compact derivative and release 3.2 the 125 MHz grade, each with the two
+changes below. Each keeps the outline and every pin of its line but is a new layout, so a
+chip reads its own timing models, mode SDC files, LEF and GDS.
+
+=================  ==================================================================
+Item               Change from releases 1.2, 2.0 and 3.1
+=================  ==================================================================
+``scan_en``        reaches the scan flops, the clock gates outside the controllers and
+                   the capture select through an AND gate with ``test_mode``, so with
+                   ``test_mode`` at 0 it is ignored and may toggle, also on a net
+                   shared with other blocks
+mode SDC files     shift and capture hold only ``test_mode``, and ``scan_en`` is timed
+                   through the gate (16 ns budget in shift, 6.0 ns bound in capture)
+ring write in a    held and carried out at the first ``clk_core`` edge after the
+core reset         reset, its frame served with hop 0. Later frames for the node are
+                   refused until its handshake has completed, and firmware repeats
+                   them.
+error log          cause 5 is never logged
+RESET_SEEN         a clear held through a core reset clears it after the reset
+=================  ==================================================================
+
+A write that meets a core reset takes effect after it, so its register then holds the
+written value and not its reset value. A register written before the first edge of the
+reset returns to its reset value. The exact rules are in the interface specification,
+sections Ports, Register ring, Error log, Where requests meet and Resets.
+
 
 125 MHz grade
 =============
@@ -215,7 +250,8 @@ ERR_CTRL (0x07)    bit 1 at 1 clears RESET_SEEN; bit 0 still clears the overflow
 ring read in a     held until the reset ends and sampled after it, then served or
 core reset         refused (served 1, hop 63), never answered with a value in reset
 ring write in a    unchanged: acknowledged, dropped, logged with cause 5, unless it
-core reset         arrives behind a held read, when it is refused
+core reset         arrives behind a held read, when it is refused (held and carried
+                   out after the reset from releases 1.3, 2.1 and 3.2)
 masks              Metal1 to Metal4 and Via1 to Via3 change (24 nets routed again);
                    every base layer, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
                    TopVia2 are release 1.1's
@@ -331,9 +367,10 @@ ps (``link_tx_data[50]`` at the slow corner) and in release 3.0 22.4 ps
 (``link_conn_words[6]`` clock to output at the slow corner). Every clk_link and clk_ring arc
 reads a little late in the model, so the chip should keep 25 ps of margin on those ports.
 The SDC bounds ``scan_en``, ``scan_in``, ``scan_out`` and the three resets in the functional
-mode with latency-free ``set_max_delay`` constraints. A model times these ports only against
-their clocks, so such a bound applied to the model also counts the block's insertion delay,
-and reads up to 1.5 ns off.
+mode, and from releases 1.3, 2.1 and 3.2 ``scan_en`` in capture as well, with latency-free
+``set_max_delay`` constraints. A model times these ports only against their clocks, so such
+a bound applied to the model also counts the block's insertion delay, and reads up to 1.5 ns
+off.
 
 
 The ECO changes no pin, but some ports' timing. Release 1.0's models, checked the same way
@@ -385,10 +422,15 @@ Ports                                   Modes           Input and output
 ``ring_*``                              all             16 ns
 ``servo_*``, ``disp_*``, ``fmt_*``      func, capture   3.5 ns
 ``link_*``                              func, capture   3.0 ns
-``scan_in*``, ``scan_out*``, scan_en    shift, capture  16 ns
+``scan_in*``, ``scan_out*``             shift, capture  16 ns
+``scan_en``                             shift           16 ns
 ``rst_*_n``                             all             asynchronous
 ``test_mode``                           all             static
 ======================================  ==============  ====================
+
+``scan_en`` is ignored in func and changes only between capture windows in capture, so in
+these modes it has no budget outside the block, and the SDC bounds it at 6.0 ns inside. The
+capture SDC of releases 1.2, 2.0 and 3.1 holds it at 0 instead.
 
 
 Power
@@ -425,7 +467,8 @@ Test
 Signal               In test
 ===================  =================================================================
 test_mode            1 and static for every test pattern, 0 in function
-scan_en              1 during shift, 0 during the capture window
+scan_en              1 during shift, 0 during the capture window, ignored while
+                     test_mode is 0
 clk_scan             25 MHz shift clock, held low through the capture window
 clk_ring             pulsed by the tester to shift and capture chain 7, held low in
                      core and link patterns
@@ -433,6 +476,12 @@ clk_core, clk_link   free-running at their functional rates
 scan_in[7:0]         chains 0 to 5 core, 6 link, 7 ring
 scan_out[7:0]        the same chains
 ===================  =================================================================
+
+From releases 1.3, 2.1 and 3.2 ``scan_en`` reaches every scan flop, every clock gate outside
+the controllers and the capture select through an AND gate with ``test_mode``. With
+``test_mode`` at 0 the block works normally whatever ``scan_en`` does, so the test
+controller may drive one ``scan_en`` net to several blocks. Earlier releases need
+``scan_en`` at 0 in function.
 
 There are eight chains, balanced so that a pattern shifts for as long as the longest.
 
@@ -489,7 +538,9 @@ formatter must lower ``fmt_flush_ack`` within 100 ns after ``fmt_flush_req`` fal
 must load the seek curve and TICK_PERIOD again after a core reset. From release 1.2 a ring
 read that meets a core reset is held and sampled after it, and RESET_SEEN shows the reset,
 so firmware detects a dump of the active set that a core reset tore (section Release 1.2).
-A write that meets a core reset is still dropped and logged with cause 5.
+From releases 1.3, 2.1 and 3.2 a write that meets a core reset is held as well and carried
+out after it, so no write is dropped and cause 5 is never logged. Earlier releases drop such
+a write and log cause 5.
 
 
 Simulation
@@ -514,8 +565,8 @@ until then.
 Open items
 ==========
 
-These are the block's known limits and the gaps in its checks, as of release 3.1 and the
-bench of run bench-simulators. The From
+These are the block's known limits and the gaps in its checks, as of releases 1.3, 2.1 and
+3.2. The From
 column names the run, commit or design review row behind each one.
 
 =================================  ============================================================  ======================
@@ -562,10 +613,9 @@ ECO 1 size                         the ECO copies whole cones, so it rebuilt the
 read-back against a core reset     in release 1.1 a dump of the active set torn by a core reset  design review DR-24,
                                    is not marked; release 1.2 holds the read and sets            release-1.2
                                    RESET_SEEN
-ring write in a core reset         still acknowledged and dropped (logged with cause 5), so the  design review DR-33
-                                   ring port completes a write while the core is in reset;
-                                   refusing it needs flops in the ring domain beyond a metal
-                                   fix
+ring write in a core reset         in releases 1.2, 2.0 and 3.1 still acknowledged and dropped   design review DR-33
+                                   (logged with cause 5); releases 1.3, 2.1 and 3.2 hold it and
+                                   carry it out after the reset
 frames after a held read           the rule that a frame is taken from six ring edges after the  design review DR-37,
                                    held sample edge is derived from the RTL and checked by the   bench-simulators
                                    held-read test; its converse, that an earlier frame is
@@ -602,6 +652,15 @@ bench process order                two orders that the simulator chooses remain:
                                    ``clk_core`` rise (stimulus timing only), and a core and a
                                    link reset forked onto one picosecond, where one count and
                                    one check depend on which reset runs first
+held ring write (1.3, 2.1, 3.2)    a RESET_SEEN clear held through a core reset clears the bit   releases-1.3-2.1-3.2
+                                   after it, so a dump begun with that clear shows no reset,
+                                   though every later read follows the reset; firmware cannot
+                                   tell a served write carried out just before a reset (and
+                                   then reset) from one held through it; while a write is held
+                                   every other frame for the node is refused; a ring reset in
+                                   the hold loses the write without a log entry
+grade's seek-table gates           not tested under ``scan_en`` on their own, since the old RTL  releases-1.3-2.1-3.2
+                                   fails on the window's gates first
 =================================  ============================================================  ======================
 
 Where the From column names a release, the figures come from that release's run, at commit
@@ -624,7 +683,8 @@ Integrator's checklist
 - Meet the port budgets above in the func and capture modes, and the ring and scan budgets
   in every mode that times them.
 - Wire the scan chains, ``scan_en`` and ``test_mode`` to the test controller, and give the
-  tester the 120 ns capture window and the capture-select bits.
+  tester the 120 ns capture window and the capture-select bits. From releases 1.3, 2.1 and
+  3.2 ``scan_en`` may be shared with other blocks (section Test).
 - Hold each reset for its minimum length, and connect the formatter's flush handshake.
 - Read the timing model with the functional SDC, select the corner with ``tokay_rpo_corner``,
   and keep 25 ps of margin on the clk_link and clk_ring ports.

@@ -28,7 +28,7 @@ rst_core_n          in    1      async     core domain reset, active low
 rst_link_n          in    1      async     link domain reset, active low
 rst_ring_n          in    1      async     ring domain reset, active low
 test_mode           in    1      static    0 functional, 1 test
-scan_en             in    1      clk_scan  1 shift, 0 capture, used only when test_mode is 1
+scan_en             in    1      clk_scan  1 shift, 0 capture, ignored (may toggle) while test_mode is 0
 scan_in             in    8      see note  chain inputs, chains 0 to 5 core, 6 link, 7 ring
 scan_out            out   8      see note  chain outputs
 cmd_valid           in    1      core      command offered
@@ -66,6 +66,13 @@ link_conn_ack       in    1      link      grant
 Chains 0 to 6 shift on ``clk_scan`` through the controllers. Chain 7 belongs to the ring
 domain and shifts on ``clk_ring``, so ``scan_in[7]`` and ``scan_out[7]`` are timed against
 ``clk_ring``.
+
+``scan_en`` reaches every scan flop's enable, the test enable of every clock gate outside
+the controllers and the capture select through one AND gate with ``test_mode``, and the two
+controllers pass their functional clocks while ``test_mode`` is 0. With ``test_mode`` at 0
+the block therefore works normally whatever ``scan_en`` does, so a test controller may share
+one ``scan_en`` net between blocks. This holds from releases 1.3, 2.1 and 3.2. Earlier
+releases need ``scan_en`` at 0 in function.
 
 
 Descriptor
@@ -107,7 +114,9 @@ angle to ``{servo_wedge, 4'b0}`` and clears its tick counter. Between reports, w
 TICK_PERIOD is not 0, the counter counts core cycles and the angle advances by one tick
 every TICK_PERIOD cycles. The low four bits of the angle stop at 15, so the estimate never
 passes into the next wedge before that wedge is reported. With TICK_PERIOD at 0 the angle
-holds. After a core reset the tracker is at cylinder 0, head 0, angle 0.
+holds. A write of TICK_PERIOD does not clear the counter. The next tick comes when the
+counter reaches the new period, or at the next edge if it is already past it. After a core
+reset the tracker is at cylinder 0, head 0, angle 0.
 
 
 Decisions and dispatch
@@ -118,7 +127,7 @@ hold:
 
 - ``disp_req`` is 1 and no decision is running,
 - the dispatch register is empty or is emptied at this edge by a dispatch handshake,
-- at least one window entry is valid,
+- at least one window entry is valid before this edge,
 - the dispatched-command queue has a free entry after this edge's push,
 - ``fmt_flush_req`` is 0, no seek-table commit is pending, and the core is not in reset.
 
@@ -154,9 +163,10 @@ The winner is the valid slot with the least predicted access time, ties going to
 slot, computed as in the Tokay-RPO specification, section Fields and arithmetic. The
 reference is the end position (cylinder, head, end angle) of the most recently dispatched
 command while any dispatched command is still in flight, counting the one handed over at
-edge 0. Otherwise it is the tracker's position at edge 1. A command is in flight from its
-dispatch handshake until the ``fmt_last`` of its last sector (sector number equal to its
-length) has been taken, whether its data were kept or dropped.
+edge 0 and one whose last ``fmt_last`` is taken at edge 0. Otherwise it is the tracker's
+position at edge 1. A command is in flight from its dispatch handshake until the
+``fmt_last`` of its last sector (sector number equal to its length) has been taken, whether
+its data were kept or dropped.
 
 
 Dispatched-command queue
@@ -177,8 +187,11 @@ Formatter data and frames
 
 The six banks are given to the formatter in round-robin order 0 to 5 and read by the frame
 builder in the same order. ``fmt_ready`` is 1 when a bank is free for the current sector or
-when words are being dropped, and 0 otherwise. A normal sector is 512 words with
-``fmt_last`` on the last one.
+when words are being dropped, and 0 otherwise. It is 0 while no dispatched command expects
+data (outside a flush), at the edge after the dispatch handshake that gives the queue its
+first such command, at up to two edges after each ``fmt_last``, and while a short or long
+sector's error event waits for the log. A normal sector is 512 words with ``fmt_last`` on
+the last one.
 
 =================================  =================================================================
 Sector                             Outcome
@@ -212,9 +225,11 @@ The link side raises ``link_conn_req`` only for a staged frame. The request rise
 ``link_conn_tag`` and ``link_conn_words``, stays high with both stable until the edge that
 samples ``link_conn_ack`` at 1, and falls at that edge. The frame's words then go out with
 ``link_tx_valid`` and ``link_tx_ready``, with ``link_tx_last`` on the last one and
-``link_tx_abort`` with it on an aborted frame. The link side never runs out of words inside a
-frame. ``link_conn_tag`` and ``link_conn_words`` change only at the edge where
-``link_conn_req`` rises and hold their values while it is 0, until the link reset clears them.
+``link_tx_abort`` with it on an aborted frame. The first word is offered by the third
+``clk_link`` edge after the edge that samples ``link_conn_ack`` at 1. The link side never
+runs out of words inside a frame. ``link_conn_tag`` and ``link_conn_words`` change only at
+the edge where ``link_conn_req`` rises and hold their values while it is 0, until the link
+reset clears them.
 
 The next request rises at the first ``clk_link`` edge after the last word of the previous
 frame was taken, if its frame was staged by then. Otherwise it rises at the latest at the
@@ -280,7 +295,10 @@ a core reset is sampled at the first edge after the reset instead. It is served 
 comes before ring edge 5 (a coincident edge is not before it), and refused otherwise. That
 holds for a read sampled up to the 13th ``clk_core`` edge after ring edge 2, fails from the
 15th on, and depends on the phase of the two clocks at the 14th. A normal read, sampled at
-the fourth edge, meets it with about nine core periods to spare.
+the fourth edge, meets it with about nine core periods to spare. From releases 1.3, 2.1 and
+3.2 a write that would be carried out at an edge of a core reset is likewise carried out at
+the first edge after the reset. Its frame is served all the same, because the served bit
+of a write does not wait for the acknowledge.
 
 For a core reset of the minimum length (100 ns, twelve reset edges F to L = F + 11 in
 simulation, with ``clk_core`` at 8.695 ns and ``clk_ring`` at 40 ns) the outcome of a read by
@@ -315,7 +333,8 @@ silicon a synchronizer flop can miss an edge that falls in its setup and hold wi
 Registers
 =========
 
-Registers are 32 bits at word addresses. Unlisted addresses read 0 and ignore writes.
+Registers are 32 bits at word addresses. Unlisted addresses and unlisted bits read 0, and
+so does ERR_CTRL. Writes to unlisted addresses are ignored.
 Shadow registers read back the shadow value. Each active register sits at the address of its
 shadow register with bit 7 set and reads the value that decisions use. Writes to the active
 registers are ignored.
@@ -328,7 +347,9 @@ Address    Name                Access              Bits                         
 0x01       STATUS              RO                  [5:0] valid window entries, [11:8] queue entries
                                                    used, [12] fmt_flush_req, [13] decision
                                                    running, [14] RESET_SEEN, [19:16] error log
-                                                   entries, [20] error log overflow
+                                                   entries, [20] error log overflow. Fields
+                                                   show the state just before the sample edge,
+                                                   [5:0] the state one edge earlier.
 0x02       TICK_PERIOD         RW                  [15:0] core cycles per angle tick                 234
 0x03       SETTLE              RW, shadow          [15:0] ticks                                      0
 0x04       HEAD_SWITCH         RW, shadow          [15:0] ticks                                      0
@@ -355,9 +376,11 @@ core reset. With the reset values every seek time is 0.
 
 RESET_SEEN (STATUS bit 14, from release 1.2) is set at every edge of a core reset and reads 1
 after it, including after the first reset at power-up. A ring reset leaves it as it is. Only
-a write of ERR_CTRL with bit 1 at 1 clears it, at the edge that carries out the write. A
-write that meets a core reset is dropped, so a clear and a reset at one edge leave the bit
-set, and a clear carried out at the first edge after a reset clears it. A clear that is
+a write of ERR_CTRL with bit 1 at 1 clears it, at the edge that carries out the write. From
+releases 1.3, 2.1 and 3.2 a write that meets a core reset is held and carried out at the
+first edge after the reset, so a clear and a reset at one edge leave the bit at 0 after the
+reset, as does a clear carried out at the first edge after a reset. Earlier releases drop
+that write and leave the bit set. A clear that is
 refused, or lost in a ring reset, leaves the bit as it was, and firmware then at most
 repeats work. Scan shifting loads the bit like any flop, and the core reset after a test sets it. A read
 of STATUS does not clear the bit, because that read could itself be
@@ -408,7 +431,9 @@ to one edge.
 Error log
 =========
 
-The log keeps eight entries (cause and tag) in arrival order and has an overflow bit.
+The log keeps eight entries (cause and tag) in arrival order and has an overflow bit. The
+cause-4 entries of one link reset are logged oldest command first. Their order against a
+cause-1 event is free.
 
 =====  ===================================  =============================
 Cause  Event                                Tag field
@@ -417,11 +442,15 @@ Cause  Event                                Tag field
 2      short sector                         command tag
 3      long sector                          command tag
 4      command discarded by a link reset    command tag
-5      ring write dropped by a core reset   register address
+5      not used                             \-
 =====  ===================================  =============================
 
+Cause 5 is never logged from releases 1.3, 2.1 and 3.2 on. Earlier releases log it for a
+ring write dropped by a core reset, with the register address as its tag.
+
 A read of ERR_POP returns the oldest entry and removes it, or returns 0 in bit 31 when the
-log is empty. When the log is full, a new event sets the overflow bit and is lost.
+log is empty. Bit 30 shows the overflow bit on every read, also of an empty log. When the
+log is full, a new event sets the overflow bit and is lost.
 
 
 Where requests meet
@@ -459,27 +488,34 @@ copy edge                              same edge, so the read returns the old se
                                        ring this cannot occur either.
 read of the active set after the       It returns the new set. Every read served after the
 COMMIT copy                            COMMIT frame is sampled after the copy edge.
-ring write against a core reset        It is acknowledged without effect and dropped. One
-                                       entry with cause 5 is logged after the reset ends,
-                                       with the address of the last write dropped during that
-                                       reset as its tag.
+ring write against a core reset        From releases 1.3, 2.1 and 3.2 a write not yet
+                                       carried out at the first edge of the reset is held
+                                       and carried out at the first edge after it. Its frame
+                                       has left served with hop 0, and nothing is logged.
+                                       Earlier releases acknowledge it without effect, drop
+                                       it and log one cause-5 entry after the reset.
 ring read against a core reset         From release 1.2 it is held until the reset ends and
                                        sampled at the first edge after it, so it never
                                        returns a value sampled in reset. It is served with
                                        that value if the edge comes before ring edge 5 of its
                                        frame (section Register ring), and refused otherwise.
                                        Release 1.1 acknowledged it at once and returned 0.
-frames after a held read               While a read is held and until its handshake has
-                                       completed, every frame for this node finds the
-                                       handshake busy and is refused. A write in such a frame
-                                       is neither carried out nor logged, so firmware repeats
-                                       it. During a long core reset, writes are taken and
-                                       dropped until the first read, which is held, and every
-                                       later frame of the reset is refused.
-ERR_CTRL clear of RESET_SEEN and a     The write is dropped, so the bit stays set. A clear
-core reset at one edge                 carried out at the edge before the first edge of the
-                                       reset is followed by the reset, which sets the bit
-                                       again.
+frames after a held read or write      While a read or write is held and until its
+                                       handshake has completed, every frame for this node
+                                       finds the handshake busy and is refused. A write in
+                                       such a frame is neither carried out nor logged, so
+                                       firmware repeats it. During a long core reset the
+                                       first frame for this node is held and every later
+                                       frame of the reset is refused. Writes are held from
+                                       releases 1.3, 2.1 and 3.2, and earlier releases take
+                                       and drop them until the first read.
+ERR_CTRL clear of RESET_SEEN and a     From releases 1.3, 2.1 and 3.2 the write is held and
+core reset at one edge                 carried out at the first edge after the reset, before
+                                       any later frame is served, so the bit reads 0 after
+                                       the reset. Earlier releases drop it and leave the bit
+                                       set. A clear carried out at the edge before the first
+                                       edge of the reset is followed by the reset, which sets
+                                       the bit again.
 ERR_CTRL clear against a ring reset    A clear lost in the ring pipeline or not yet carried
                                        out is not carried out, and the bit is unchanged. One
                                        already carried out stays, as for any ring write.
@@ -513,7 +549,7 @@ log full                               A new event sets the overflow bit and is 
 overflow event and ERR_CTRL clear at   The overflow bit stays set.
 one edge
 two error sources at one edge          The scheduler (causes 1 and 4) goes first, then the
-                                       sector stage (2 and 3), then the ring (5). A source
+                                       sector stage (2 and 3). A source
                                        holds its event until the log accepts it and holds off
                                        its own port meanwhile, so no event is lost before the
                                        log is full.
@@ -537,7 +573,8 @@ reset, so a domain is in reset at every edge at which its synchronized reset is 
 begins two or three edges after the raw input falls and ends two or three edges after it
 rises. At every edge of a domain's reset, the ready and valid outputs of its ports are 0, so
 no port completes a transfer while the logic behind it is in reset. A transfer at the first
-edge after the reset ends is taken normally.
+edge after the reset ends is taken normally, except that ``fmt_ready`` rises at the second
+edge after a core reset.
 
 ======================  ====================================================================
 Port                    During the reset of its domain
@@ -553,6 +590,9 @@ servo, cmd, fmt inputs  ignored
 ring inputs             ignored, and arriving frames are lost
 ======================  ====================================================================
 
+Ready and valid outputs have these values at every edge of the reset, the other outputs from
+its second edge on.
+
 **Core reset alone.** The window, queue, banks, frame builder, seek tables, TICK_PERIOD,
 tracker and error log return to their reset values, and the FIFO and its frame descriptors
 are emptied on both sides. The link side reads nothing more from the FIFO but stays out of
@@ -561,8 +601,10 @@ reset. A frame on the link ends at once with one extra word (data 0) carrying
 the extra word follows it, unless that word already carried ``link_tx_last``, in which case
 the frame simply ends. If ``link_conn_req`` is high and not yet granted, it stays high until
 ``link_conn_ack``, and the frame is then the single extra word. The core side of the ring
-handshake runs on. It acknowledges a write at once and drops it, and from release 1.2 it
-holds a read until the reset ends, so that no read value is sampled in reset. A read
+handshake runs on. From release 1.2 it holds a read until the reset ends, so that no read
+value is sampled in reset, and from releases 1.3, 2.1 and 3.2 it holds a write in the same
+way and carries it out at the first edge after the reset. Earlier releases acknowledge a
+write at once and drop it. A read
 sampled before the first edge of the reset can still be served during it. After the reset the flush handshake below runs before any decision.
 
 **Link reset alone.** ``link_tx`` and the FIFO's link side reset, and the FIFO is emptied on
@@ -576,22 +618,30 @@ affected.
 
 The discarded commands are always the oldest ones in the queue, up to the one whose frame is
 being written or was staged last. A frame is being written from the moment the frame builder
-turns to its bank, even while the FIFO has no room for its first word. A command is never
-discarded if the sector of its next frame had not closed when ``rst_link_n`` fell, or if
-that frame lies more than 256 words or more than four frames behind the word on the link.
-Such a command waits in the banks and is sent in full after the reset. For example, if the
-port layer holds off the grant after A and B (one sector each) have closed their sectors,
-the FIFO fills with A's first 256 words and A's third frame is being written, so A is
-discarded and B goes out whole.
+turns to its bank, even while the FIFO has no room for its first word. The frame builder
+turns to a closed sector's bank at the second ``clk_core`` edge after its ``fmt_last``, or at
+the edge after it staged the previous bank's last frame if that is later. The state after
+the second ``clk_core`` edge after ``rst_link_n`` falls decides. A frame whose last word was
+taken at a ``clk_link`` edge counts as still in the FIFO unless a rising ``clk_core`` edge
+comes after that word and before ``rst_link_n`` falls, as for a command just delivered. A
+command is never discarded if the sector of its next frame had not closed when
+``rst_link_n`` fell, or if that frame lies more than 256 words or more than four frames
+behind the word on the link. Such a command waits in the banks, and its frames not yet
+taken are sent after the reset. For example, if the port layer holds off the grant after A
+and B (one sector each) have closed their sectors, the FIFO fills with A's first 256 words
+and A's third frame is being written, so A is discarded and B goes out whole.
 
 **Ring reset alone.** The ring pipeline and both sides of the ring handshake reset.
-``ring_out_data`` and ``ring_out_frame`` are 0, frames in the pipeline are lost, the core's
+``ring_out_data`` and ``ring_out_frame`` are 0 from the second edge of the reset. Frames in
+the pipeline are lost, and a frame that has started to leave the node goes on with 0 in its
+remaining bytes. The core's
 registers are unchanged, and a ring write not yet carried out in the core is dropped and not
 logged.
 
 **Resets together.** Each domain does what its own reset does. Where two rules meet, the
 domain that drives the port decides, so with core and link in reset together no abort word
-is sent, and with core and ring in reset together a dropped write is not logged.
+is sent, and with core and ring in reset together a write not yet carried out is dropped
+and not logged, as in a ring reset alone.
 
 Minimum lengths
 ---------------
@@ -600,10 +650,11 @@ A raw reset must reach every domain that it clears and be applied there for at l
 edge, and all of its synchronized copies must be in reset together so that both sides of
 every crossing are cleared at once. Each copy asserts at most three periods of its clock
 after the raw fall (one edge may be missed, then two flops), so a low time of four periods
-of the slowest clock reached is enough. The two-flop synchronizers in both FIFO domains, the
-Gray pointers and the ring handshake's request and acknowledge synchronizers are reset
-directly by these copies. Every pipeline in the block has its control state reset, so one
-applied edge clears it. The clocks must run at their nominal rates during a reset.
+of the slowest clock reached is enough. The Gray pointers and the ring handshake's request
+and acknowledge are reset by these copies, and the two-flop synchronizers that carry them,
+which have no reset, follow within two edges. Every pipeline in the block has its control
+state reset, so one applied edge clears it. The clocks must run at their nominal rates
+during a reset.
 
 ============  =================================================  ==========  =========
 Reset         Domains reached                                    Needed      Minimum
@@ -628,8 +679,9 @@ must therefore cancel them.
 
 ``fmt_flush_req`` is 1 during the core reset and after it until the first edge at which
 ``fmt_flush_ack`` is sampled 1, where it falls. While it is 1 after the reset, ``fmt_ready``
-is 1 and every formatter word is taken and dropped, commands are still taken into the
-window, and no decision starts. The formatter raises ``fmt_flush_ack`` once it has cancelled
-every command it holds, and lowers it after it sees ``fmt_flush_req`` at 0. An acknowledge
-still at 1 when a later core reset ends would end that flush at once, so the formatter must
-lower it within 100 ns, the shortest core reset. STATUS bit 12 shows the request.
+is 1 from the second edge on and every formatter word is taken and dropped, commands are
+still taken into the window, and no decision starts. The formatter raises ``fmt_flush_ack``
+once it has cancelled every command it holds, and lowers it after it sees ``fmt_flush_req``
+at 0. An acknowledge still at 1 when a later core reset ends would end that flush at once,
+so the formatter must lower it within 100 ns, the shortest core reset. STATUS bit 12 shows
+the request.

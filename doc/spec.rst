@@ -308,9 +308,9 @@ SRAM clock pin.
 Mode          SDC name  Case analysis                Clocks timed
 ============  ========  ===========================  =========================================================
 functional    func      test_mode 0                  clk_core, clk_link, clk_ring
-scan shift    shift     test_mode 1, scan_en 1       clk_scan through both controllers, clk_ring, and the
+scan shift    shift     test_mode 1 (scan_en 1)      clk_scan through both controllers, clk_ring, and the
                                                      controllers' own flops on clk_core and clk_link
-capture       capture   test_mode 1, scan_en 0       clk_core, clk_link, clk_ring, each launching and
+capture       capture   test_mode 1 (scan_en 0)      clk_core, clk_link, clk_ring, each launching and
                                                      capturing only within its own domain
 ============  ========  ===========================  =========================================================
 
@@ -337,6 +337,18 @@ start, two for the pulses and one to close the gate, seven functional periods in
 shortest capture window (``scan_en`` low, ``clk_scan`` held low) is 12 functional periods,
 105 ns for the core and 80 ns for the link, which leaves five periods for the ``scan_en``
 wire and the tester's edge placement. A window of 120 ns covers both domains.
+
+The two controllers take ``scan_en`` straight from its port and ignore it while
+``test_mode`` is 0. Everything else takes it through one AND gate with ``test_mode``
+(``u_scan_enable``), namely every scan flop's enable, the test enable of every clock gate
+outside the controllers and the capture select. ``scan_en`` therefore acts only while
+``test_mode`` is 1. In function it may take any value at any time, so a test controller may
+share one ``scan_en`` net between blocks. The functional mode holds ``test_mode`` at 0,
+which holds the gate's output at 0. Shift and capture hold only ``test_mode``, so that the
+paths from ``scan_en`` through the gate are timed, in shift against the tester's 16 ns input
+budget on ``clk_scan`` and in capture under the 6.0 ns bound of the functional mode (section
+Timing exceptions). The gate is part of releases 1.3, 2.1 and 3.2. In earlier releases the
+scan flops, clock gates and capture select take the raw ``scan_en``.
 
 Scan chains
 -----------
@@ -559,6 +571,10 @@ clock, so they rest on the arguments below rather than on the timer.
 
 - In capture the arcs from each scan flop's clock to its scan input are disabled. With
   ``scan_en`` at 0 every scan flop takes D, so the scan input is never sampled in capture.
+  ``scan_en`` itself is not held there. It changes only between capture windows, and each
+  controller passes its first pulse no earlier than the third functional edge after the
+  fall, so its paths through the test-mode gate are bounded at 6.0 ns as in the functional
+  mode, with no hold check.
 - In capture the chain tails (``scan_out``) have a multicycle of four setup and three hold
   periods of their domain clock. The two capture pulses come by the fifth functional edge
   after ``scan_en`` falls (two synchronizer flops, one state step, two pulses), and the
@@ -567,9 +583,9 @@ clock, so they rest on the arguments below rather than on the timer.
   second pulse rises within five periods (plus the controller's cell delay) of the fall.
 - The hold checks into the FIFO pointer synchronizers and the descriptor registers are
   removed in every mode. In func and capture these are crossings between unrelated clocks.
-  In shift both sides run on ``clk_scan``, but ``scan_en`` is 1 at every scan flop's enable,
-  so those flops take their scan input and their D pins are never sampled. The scan flush
-  of the final netlist shows every chain shifting correctly.
+  In shift both sides run on ``clk_scan``, but the test-mode gate gives 1 at every scan
+  flop's enable, so those flops take their scan input and their D pins are never sampled.
+  The scan flush of the final netlist shows every chain shifting correctly.
 
 
 Sign-off
@@ -762,17 +778,22 @@ value sampled in reset. A held read whose acknowledge comes too late for its fra
 refused (served 1, hop 63, data bytes unchanged), and firmware repeats it as it repeats any
 refused frame.
 
-Writes keep their release 1.1 outcome. A write that meets a core reset is acknowledged at
-once, dropped and counted in the one cause-5 entry of that reset. Refusing it instead would
-need a copy of the core reset in the ring clock domain, two more flops and a change of the
-ring-side state machine, which the spare cells of one group cannot carry in metal. The write
-is not carried out, so the logic in reset is not touched, and the log entry tells firmware to
-repeat it. A write that arrives while a read is held finds the handshake busy and is refused,
-so it is neither dropped nor logged, and firmware repeats it. The exact outcomes are in the
-interface specification, sections Register ring, Registers, Resets and Where requests meet.
+A write cannot be refused that way, because its frame leaves served at ring edge 7 whether
+or not the core has acknowledged it. From releases 1.3, 2.1 and 3.2 the ring node therefore
+holds a write that meets a core reset, including one accepted just before the reset's first
+edge, and carries it out at the first edge after the reset. The logic in reset is not
+touched, and the write that firmware saw served takes effect. Nothing is dropped, and cause
+5 is never logged. Releases 1.2, 2.0, 3.0 and 3.1 keep release 1.1's outcome for writes
+(acknowledged at once, dropped and logged with cause 5). A frame that arrives while a read
+or write is held finds the handshake busy and is refused, and firmware repeats it. The exact
+outcomes are in the interface specification, sections Register ring, Registers, Resets and
+Where requests meet.
 
 The sticky bit RESET_SEEN (STATUS bit 14) tells firmware that a core reset happened. Every
-edge of a core reset sets it, and only a write of ERR_CTRL with bit 1 at 1 clears it. A clear
+edge of a core reset sets it, and only a write of ERR_CTRL with bit 1 at 1 clears it. From
+releases 1.3, 2.1 and 3.2 a clearing write held through a core reset clears it at the first
+edge after the reset, before any later frame is served, so a dump that starts after that
+write reads after the reset. A clear
 on read was not chosen, because a read that is refused or lost in a ring reset would clear
 the bit and lose the indication. A refused or lost write leaves the bit as it was, which at
 worst makes firmware repeat a dump. The ring reset leaves the bit as it is. Firmware takes a
@@ -780,15 +801,18 @@ dump by clearing the bit, reading the 50 active registers and then STATUS, one f
 time, and repeats the whole sequence while the bit reads 1 (interface specification, section
 Registers).
 
-In the RTL, ``access_done`` in ``ring_node`` gains the term ``~read_held``, with
-``read_held = access & ~bus_write & core_rst``. ``access`` rises two edges after the
-synchronized request and falls at the edge that samples a read, so a read sampled before the
-reset is never held. A held read keeps ``access`` at 1, and the holding register is cleared at
-every edge of the hold, as the release 1.1 RTL already did for a read at a reset edge, and
-loaded at the first edge after the reset, the edge at which the acknowledge rises.
-RESET_SEEN is one new flop, ``u_ring.reset_seen``, and STATUS bit 14 reaches the ring through
-the existing holding-register bit 14, which other registers (the seek-table fields) already
-drive. No ring byte path changes.
+In the RTL, ``access_done`` in ``ring_node`` is
+``access & ~core_rst & (~bus_write | ~commit_pending)``, so no access completes at an edge
+of a core reset. From release 1.3 the base RTL holds writes in this way, and
+``eco/reset_seen.patch`` adds the hold of reads (in release 1.2 the patch held reads only,
+with the term ``~read_held``). ``access`` rises two edges after the synchronized request and
+falls at the edge that samples a read, so a read sampled before the reset is never held. A
+held read keeps ``access`` at 1, and the holding register is cleared at every edge of the
+hold, as the release 1.1 RTL already did for a read at a reset edge, and loaded at the first
+edge after the reset, the edge at which the acknowledge rises. RESET_SEEN is one new flop,
+``u_ring.reset_seen``, and STATUS bit 14 reaches the ring through the existing
+holding-register bit 14, which other registers (the seek-table fields) already drive. No
+ring byte path changes.
 
 The bench run ``held_reads,decision`` sweeps a read over every core edge from six before to
 seven after a core reset of the minimum length, idle and with command traffic, and predicts
@@ -813,22 +837,27 @@ one. This is a mapping aid and no proof. The proof is the sign-off's equiv check
 netlist against the resynthesized patched RTL.
 
 ``eco/spare_map.py`` maps the change. It finds each net that the fix joins by its function on
-the same random patterns (for example the net that computes
-``~(bus_write & commit_pending & ~core_rst)``), and takes only nets with room for another load
-under the kit's fanout limit of 8 and with no wiring above Metal4. It picks the spare cells by
-place, applies the connections to the layout netlist and compares the result with the
-resynthesized netlist before any layout work. ``eco/reset_seen_eco.tcl`` then makes the same
-connections in the routed database:
+the same random patterns (for example the output of the gate that forms the handshake's done
+term, ``access & (~bus_write | (~core_rst & ~commit_pending))``), and takes only nets with
+room for another load under the kit's fanout limit of 8 and with no wiring above Metal4.
+``core_rst`` itself is taken only from the reset synchronizer's flop or a buffer of it, since
+a gate can match it on every pattern and still differ. It picks the spare cells by place,
+from groups whose tie nets stay below Metal5, applies the connections to the layout netlist
+and compares the result with the resynthesized netlist before any layout work.
+``eco/reset_seen_eco.tcl`` then makes the same connections in the routed database. The
+table gives release 1.3's mapping:
 
 ==========================  =============================================================
 Change                      Spare cells and nets
 ==========================  =============================================================
-read held in reset          A ``mux2_1`` selects ``bus_write`` in place of the NAND3 output
-                            that holds a write during a pending copy, whenever
-                            ``core_rst`` is 1. Its output replaces that NAND3 output at
-                            the two gates of the ``access`` and ``acknowledge`` next
-                            states. The NAND3 output goes on to feed ``bus_read_done``
-                            and ``bus_write_done``, which do not change.
+read held in reset          A ``mux2_1`` passes the O21AI output that forms the inverted
+                            done term while ``core_rst`` is 0, and its A1 input, moved
+                            from the group's tie-low to its tie-high, while ``core_rst``
+                            is 1. Its output replaces the O21AI output at both loads, the
+                            buffer into the ``access`` and ``acknowledge`` next states and
+                            the NOR2 of the bus strobes, so no access completes in a core
+                            reset. (In release 1.2 the hold was one NAND3 output, and the
+                            mux selected ``bus_write`` there in reset.)
 RESET_SEEN next state       A ``nand3_1`` of the write strobe (``bus_write_done``), one
                             half of the ERR_CTRL address decode and ``bus_data[1]``, an
                             ``o21ai_1`` of its output, the other decode half inverted
@@ -841,25 +870,31 @@ RESET_SEEN flop             One ``sdfrbpq_1``. Its clock comes from the leaf buf
                             core-side flops, with fewer than eight sinks, nearest a free
                             spare flop. That branch has no clock gate, so the flop sees
                             every edge of a core reset. The flop's scan enable comes
-                            from the nearest ``scan_en`` buffer, and it is inserted
-                            between the two neighbouring flops of a shortest core chain
-                            that lie closest to it.
-STATUS bit 14               A ``nand3_1`` of the holding load, the STATUS select (which
-                            holds ``~core_rst``, so it is 0 during a hold) and
-                            RESET_SEEN, and a ``mux2_1``. The holding flop's next state
-                            is an O21AI whose B1 input carries the read path, the
-                            block's worst setup path, and whose OR inputs are
-                            ``~holding[14]`` and the load. The multiplexer, selected by
-                            the load, feeds both OR inputs with ``~holding[14]`` or the
-                            NAND3, so a STATUS read with RESET_SEEN at 1 loads a 1 and
-                            the read path gains no stage.
+                            from the nearest buffer on the tree of the test-mode
+                            gate's output (of ``scan_en`` in release 1.2), and it is
+                            inserted between the two neighbouring flops of a shortest
+                            core chain that lie closest to it.
+STATUS bit 14               A ``nand2_1`` of the STATUS select (which holds
+                            ``~core_rst``, so it is 0 during a hold) and RESET_SEEN, and a
+                            ``mux2_1``. The holding flop's next state is an O21AI whose OR
+                            inputs carry the read path, the block's worst setup path, and
+                            the inverted load, and whose B1 input is the NAND of
+                            ``holding[14]`` and the inverted load. The multiplexer,
+                            selected by the inverted load, feeds B1 with that NAND when
+                            there is no load and with the NAND2 when there is, so a
+                            STATUS read with RESET_SEEN at 1 loads a 1 and the read path
+                            gains no stage. (Release 1.2's O21AI had the read path on B1,
+                            and a ``nand3_1`` and the mux fed its OR inputs.)
 ==========================  =============================================================
 
 The cells of each change come from the spare group nearest the pins they join. A spare whose
 pins the held wiring shuts in is left out (``ECO2_AVOID`` in the Makefile), because the
-router can reach no pin under another net's fixed metal. The first two
-changes use group 12 (at 678, 930 um), the flop comes from group 17 beside its clock leaf
-(927, 922 um), and the STATUS bit uses group 13 (679, 1297 um). The used spares' inputs are
+router can reach no pin under another net's fixed metal. In release 1.3 the read hold uses
+group 6 (at 412, 571 um), the RESET_SEEN next state and its flop group 12 (655, 930 um), the
+flop chosen nearest its clock leaf and its next-state gate together, and the STATUS bit group
+2 (155, 930 um): seven spare cells and 24 nets routed again. (Release 1.2 used groups 12, 17
+and 13.) The flop joins the last of the shortest core chains, so that the longer chains come
+last as in a fresh stitch. The used spares' inputs are
 taken off their group's tie nets. Nothing is added, removed, moved or resized, fill cells
 included. The changed nets are routed again on Metal1 to Metal4 in a scratch session in
 which every other net is held as fixed special wiring (``eco/route_changed.tcl``), and their
@@ -887,7 +922,7 @@ existing nets connected again    18: the hold NAND3 output, ``bus_write``, ``cor
                                  multiplexer), the write strobe, the two decode halves,
                                  ``bus_data[1]``, ``core_rst`` inverted, the holding load, the
                                  STATUS select, the old holding bit 14 next state, one clock
-                                 leaf, one ``scan_en`` leaf, the chain net that the flop cuts,
+                                 leaf, one scan enable leaf, the chain net that the flop cuts,
                                  and the tie-low nets of groups 12, 13 and 17 with the tie-high
                                  net of group 13, less the taps that one net serves twice
 new nets                         7: the outputs of the seven spare cells
@@ -1458,11 +1493,12 @@ clears both sets on the same edges as in release 3.0, with or without a ring wri
 enables are decoded from existing registers (the reset synchronizer, the ring node's
 ``bus_write_done``, ``commit_pending`` and the decision's ``running``), so no flop is added or
 removed and the scan chains keep their lengths. ``commit_pending`` and the lookup registers
-stay on the free clock. The test enable is ``scan_en``, as for the window's gates, so in
-shift both gates pass ``clk_scan`` to every flop, and in capture they open on their
-functional enable. The patch applies to the grade's own copy of the RTL after both ECO
-patches, and no other release takes it. The design file eco/design131.json names that copy,
-so the grade's bench, coverage, mutants and rtl check run on the gated RTL.
+stay on the free clock. The test enable is the test-mode gate's output, as for the window's
+gates (``scan_en`` itself in release 3.1), so in shift both gates pass ``clk_scan`` to every
+flop, and in capture they open on their functional enable. The patch applies to the grade's
+own copy of the RTL after both ECO patches, and no other release takes it. The design file
+eco/design131.json names that copy, so the grade's bench, coverage, mutants and rtl check
+run on the gated RTL.
 
 The proof ``seek_table_gates`` (tests/proofs) holds release 3.0's ``seek_table`` and release
 3.1's side by side, with the gate modelled as its latch and AND gate and the clock as a free
