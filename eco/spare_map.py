@@ -99,6 +99,29 @@ class Layout:
     def low(self, net):
         return not (self.net_layers.get(net, set()) & HELD_LAYERS)
 
+    def support(self, net):
+        """Registers, macros and ports in a net's combinational fan-in."""
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            item = stack.pop()
+            if item in seen:
+                continue
+            seen.add(item)
+            driver = self.design.driver.get(item)
+            if driver is None or driver[0] == 'PORT':
+                leaves.add(item)
+                continue
+            master, pins = self.instances[driver[0]]
+            if self.design.is_leaf(master):
+                leaves.add(driver[0])
+                continue
+            for pin, nets in pins.items():
+                if self.design.direction(master, pin) != 'output':
+                    stack.append(nets[0])
+        return leaves
+
     def taps(self, value):
         return [net for net in self.design.driver
                 if self.design.driver[net][0] != 'PORT' and not net.startswith('spare_')
@@ -110,11 +133,14 @@ class Layout:
         points = [self.places[name] for name in names if name in self.places]
         return max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
 
-    def tap(self, value, near, what, extra=1):
+    def tap(self, value, near, what, support, extra=1):
         """Net of this value, with room for more loads, nearest the spare once its own span is
-        counted, because the whole net is routed again."""
+        counted, because the whole net is routed again. Its fan-in must lie within the given
+        registers, since a gate that matches on every random pattern can still differ."""
         candidates = []
         for net in self.taps(value):
+            if not self.support(net) <= support:
+                continue
             count = len(self.loads(net)) + self.added_loads.get(net, 0) + extra
             if count <= MAX_FANOUT and self.low(net):
                 x, y = self.place_of_net(net)
@@ -287,6 +313,12 @@ def main():
     bus_data_1 = layout.q(r'u_ring\.bus_data\[1\]\$.*')
     address = [layout.q(rf'u_ring\.bus_address\[{bit}\]\$.*') for bit in range(8)]
 
+    # The registers behind them, which bound a tapped net's fan-in
+    core_flop = {layout.register(r'u_rst_core\.u_sync\.stage2\$.*')}
+    strobe_support = core_flop | {layout.register(pattern) for pattern in (
+        r'u_ring\.bus_write\$.*', r'u_ring\.access\$.*', r'u_sched\.u_table\.commit_pending\$.*')}
+    address_support = {layout.register(rf'u_ring\.bus_address\[{bit}\]\$.*') for bit in range(8)}
+
     def address_is(value):
         result = MASK
         for bit in range(8):
@@ -400,31 +432,32 @@ def main():
         group, ['sg13g2_nand3_1', 'sg13g2_o21ai_1', 'sg13g2_nand2_1'])
     # The clear is the AND of the strobe, both decode halves and bus_data[1]: three go into the
     # NAND3, and the fourth joins the O21AI inverted, from the first factor that has such a net.
-    factor_values = [('the write strobe', write_strobe),
-                     ('an ERR_CTRL decode half', layout.design.net_value(decode[0])),
-                     ('an ERR_CTRL decode half', layout.design.net_value(decode[1])),
-                     ('bus_data[1]', bus_data_1)]
+    factor_values = [('the write strobe', write_strobe, strobe_support),
+                     ('an ERR_CTRL decode half', layout.design.net_value(decode[0]), layout.support(decode[0])),
+                     ('an ERR_CTRL decode half', layout.design.net_value(decode[1]), layout.support(decode[1])),
+                     ('bus_data[1]', bus_data_1, {layout.register(r'u_ring\.bus_data\[1\]\$.*')})]
     inverted = None
-    for index, (_, value) in enumerate(reversed(factor_values)):
+    for index, (_, value, support) in enumerate(reversed(factor_values)):
         index = len(factor_values) - 1 - index
         candidates = [tap for tap in layout.taps(~value & MASK)
-                      if layout.low(tap) and len(layout.loads(tap)) < MAX_FANOUT]
+                      if layout.low(tap) and len(layout.loads(tap)) < MAX_FANOUT
+                      and layout.support(tap) <= support]
         if candidates:
             inverted = index
             break
     if inverted is None:
         sys.exit('spare_map: no factor of the clear has an inverted net to tap')
     others = [entry for index, entry in enumerate(factor_values) if index != inverted]
-    for pin, (what, value) in zip(['A', 'B', 'C'], others):
-        connect(clear_nand, pin, layout.tap(value, layout.places[clear_nand], what))
+    for pin, (what, value, support) in zip(['A', 'B', 'C'], others):
+        connect(clear_nand, pin, layout.tap(value, layout.places[clear_nand], what, support))
     connect(clear_nand, 'Y', 'eco2_clear_n')
     connect(keep_gate, 'A1', 'eco2_clear_n')
     connect(keep_gate, 'A2', layout.tap(~factor_values[inverted][1] & MASK, layout.places[keep_gate],
-                                        factor_values[inverted][0] + ' inverted'))
+                                        factor_values[inverted][0] + ' inverted', factor_values[inverted][2]))
     connect(keep_gate, 'B1', 'eco2_reset_seen')
     connect(keep_gate, 'Y', 'eco2_seen_kept_n')
     connect(seen_nand, 'A', 'eco2_seen_kept_n')
-    connect(seen_nand, 'B', layout.tap(~core_reset & MASK, layout.places[seen_nand], 'core_rst inverted'))
+    connect(seen_nand, 'B', layout.tap(~core_reset & MASK, layout.places[seen_nand], 'core_rst inverted', core_flop))
     connect(seen_nand, 'Y', 'eco2_seen_next')
     new_nets += ['eco2_clear_n', 'eco2_seen_kept_n', 'eco2_seen_next']
     report.append(f'RESET_SEEN next state: group {group}: {clear_nand} {keep_gate} {seen_nand}')
@@ -549,7 +582,7 @@ def main():
         status_nand, status_mux = layout.group_spares(group, ['sg13g2_nand3_1', 'sg13g2_mux2_1'])
         layout.added_loads[load_net[0]] = layout.added_loads.get(load_net[0], 0) + 1
         connect(status_nand, 'A', load_net[0])
-        connect(status_nand, 'B', layout.tap(status_select, layout.places[status_nand], 'the STATUS select'))
+        connect(status_nand, 'B', layout.tap(status_select, layout.places[status_nand], 'the STATUS select', address_support | core_flop))
         connect(status_nand, 'C', 'eco2_reset_seen')
         connect(status_nand, 'Y', 'eco2_status_seen_n')
         connect(status_mux, 'S', load_net[0])
@@ -562,7 +595,7 @@ def main():
     elif len(unload_net) == 1 and hold_b:
         status_nand, status_mux = layout.group_spares(group, ['sg13g2_nand2_1', 'sg13g2_mux2_1'])
         layout.added_loads[unload_net[0]] = layout.added_loads.get(unload_net[0], 0) + 1
-        connect(status_nand, 'A', layout.tap(status_select, layout.places[status_nand], 'the STATUS select'))
+        connect(status_nand, 'A', layout.tap(status_select, layout.places[status_nand], 'the STATUS select', address_support | core_flop))
         connect(status_nand, 'B', 'eco2_reset_seen')
         connect(status_nand, 'Y', 'eco2_status_seen_n')
         connect(status_mux, 'S', unload_net[0])
