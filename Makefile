@@ -207,7 +207,7 @@ $(STAMPS)/eco-cones.key: $(STAMPS)/eco-synth.done $(STAMPS)/gds.done FORCE
 $(STAMPS)/eco-layout.key: $(STAMPS)/eco-cones.done FORCE
 	$(call stage_key,$< $(ECO_LAYOUT_INPUTS),eco-layout $(SPARE_COLUMNS) $(SPARE_ROWS) $(ECO_DENSITY) $(ECO_PAD) $(ECO_PLACED_MARGIN) $(ECO_MAX_WIRE))
 $(STAMPS)/eco-repair.key: $(STAMPS)/eco-layout.done FORCE
-	$(call stage_key,$< $(ECO_INPUTS),eco-repair $(ECO_SETUP_MARGIN))
+	$(call stage_key,$< $(ECO_INPUTS) eco/except_table.py,eco-repair $(ECO_SETUP_MARGIN))
 $(STAMPS)/eco-gds.key: $(STAMPS)/eco-repair.done FORCE
 	$(call stage_key,$< $(GDS_INPUTS),eco-gds)
 
@@ -234,14 +234,17 @@ $(STAMPS)/eco-cones.done: $(STAMPS)/eco-cones.key
 $(STAMPS)/eco-layout.done: $(STAMPS)/eco-layout.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	BASE_RESULTS=$(RESULTS) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_RECORD=$(ECO_DIR)/changes.txt \
-	ECO_EXCEPT=$(ECO_DIR)/tokay_rpo_eco1.except.toml \
+	ECO_EXCEPT=$(ECO_DIR)/removed.except.toml \
 	SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) ECO_DENSITY=$(ECO_DENSITY) ECO_PAD=$(ECO_PAD) ECO_PLACED_MARGIN=$(ECO_PLACED_MARGIN) ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/readback_eco.tcl RUN_LOG_NAME_STEM=5_3_readback
 	cp $< $@
 
 # The new read path is repaired to the headroom that release 1.0 met, with margin
 $(STAMPS)/eco-repair.done: $(STAMPS)/eco-repair.key
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_MOVED=$(ECO_DIR)/moved.txt
+	python3 eco/except_table.py --removed $(ECO_DIR)/removed.except.toml --moved $(ECO_DIR)/moved.txt \
+		--base $(RESULTS)/6_final.def --out $(ECO_DIR)/tokay_rpo_eco1.except.toml
 	cp $< $@
 
 eco: $(STAMPS)/eco-gds.done

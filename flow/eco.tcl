@@ -192,6 +192,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Kept cells that the repair resized and legalization moved, for a frozen layout's exceptions
+if {[info exists ::env(ECO_MOVED)] && $::env(ECO_MOVED) ne ""} {
+  set file [open $::env(ECO_MOVED) w]
+  dict for {name state} [cell_states] {
+    if {[dict exists $cells_before $name] && [lrange $state 1 end] ne [lrange [dict get $cells_before $name] 1 end]} {
+      puts $file $name
+    }
+  }
+  close $file
+}
+
 # State after
 extract_routed after
 set after [timing_figures]

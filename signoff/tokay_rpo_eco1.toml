@@ -14,7 +14,7 @@ gds = "build/flow/results/ihp-sg13g2/tokay_rpo/eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/tokay_rpo/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the excepted cells are the combinational gates that the read-back ECO leaves without a load once the ring holding register takes its new cone (each listed with its type in build/eco/changes.txt), and the spare flops, whose clock pins are tied low so that they are no clock sinks until a metal-only fix uses them"
+reason = "the excepted cells are the combinational gates that the read-back ECO leaves without a load once the ring holding register takes its new cone (each listed with its type in build/eco/changes.txt), the spare flops, whose clock pins are tied low so that they are no clock sinks until a metal-only fix uses them, and the kept cells that the repair after the ECO resized and legalization then moved, as the repair lists them"
 
 # Modes
 [[mode]]
