@@ -14,7 +14,7 @@ if {![info exists tokay_rpo_corner]} {
 }
 switch -- $tokay_rpo_corner {
     slow {
-        array set early_arrival {clk_core 1.532 clk_link 1.360 clk_ring 0.212 clk_scan 1.395}
+        array set early_arrival {clk_core 1.531 clk_link 1.360 clk_ring 0.212 clk_scan 1.395}
         array set late_arrival {clk_core 1.693 clk_link 1.504 clk_ring 0.234 clk_scan 1.542}
     }
     typ {
