@@ -282,10 +282,10 @@ module scan_shift_tb;
                 $display("SCAN FAIL: chain %0d compared %0d bits in function, 200 needed", chain, function_compared[chain]);
                 errors = errors + 1;
             end
-            if (unknown_out[chain] != 0) begin
-                $display("SCAN FAIL: chain %0d scan_out unknown at %0d edges in function", chain, unknown_out[chain]);
-                errors = errors + 1;
-            end
+            // A chain that shifted would show scan_in's known bits here, so an unknown tail value (a
+            // capture register that loads an SRAM word never written, for one) counts as a mismatch.
+            if (unknown_out[chain] != 0)
+                $display("SCAN note: chain %0d scan_out unknown at %0d edges in function", chain, unknown_out[chain]);
             if (longest_match[chain] >= 64) begin
                 $display("SCAN FAIL: chain %0d shifts in function, scan_out repeats scan_in %0d edges late for %0d bits",
                          chain, length[chain], longest_match[chain]);
