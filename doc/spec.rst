@@ -546,15 +546,18 @@ under Memories. ``clk_ring`` enters on the west edge beside the ring node. ``clk
 enters beside ``clk_core`` and reaches ``u_occ_link`` on the same double-width rule.
 
 On the routed layout the project's own measurement (``make clock-insertion``, slow corner,
-late arrivals with derates) gives the figures below (run clock-gate-groups). Each window
+late arrivals with derates) gives the figures below for release 1.3 (run
+releases-1.3-2.1-3.2, where releases 2.1 and 3.2 read 0.328 and 0.456 ns for ``clk_ring``,
+each with 0.007 ns of skew). Each window
 entry's clock gate is copied so that a copy drives at most four flops within 100 um, which
 keeps the gate the last cell before its flops and its output slew under 150 ps.
 
 ==========  ============  ================  ==============  ==========
 Clock       Sinks         Insertion (ns)    Skew (ns)       Limit
 ==========  ============  ================  ==============  ==========
-clk_core    flops, SRAMs  1.38 to 1.70      0.44            2.7 / 0.6
-clk_link    flops, B_CLK  1.33 to 1.59      0.26            2.7 / 0.6
+clk_core    flops, SRAMs  1.34 to 1.92      0.58            2.7 / 0.6
+clk_link    flops, B_CLK  1.18 to 1.61      0.44            2.7 / 0.6
+clk_ring    flops         0.24 to 0.25      0.01            2.7 / 0.6
 ==========  ============  ================  ==============  ==========
 
 Setup is closed at the slow corner with 5% OCV and 3% uncertainty, and hold at the slow and
@@ -839,9 +842,10 @@ netlist against the resynthesized patched RTL.
 ``eco/spare_map.py`` maps the change. It finds each net that the fix joins by its function on
 the same random patterns (for example the output of the gate that forms the handshake's done
 term, ``access & (~bus_write | (~core_rst & ~commit_pending))``), and takes only nets with
-room for another load under the kit's fanout limit of 8 and with no wiring above Metal4.
-``core_rst`` itself is taken only from the reset synchronizer's flop or a buffer of it, since
-a gate can match it on every pattern and still differ. It picks the spare cells by place,
+room for another load under the kit's fanout limit of 8, with no wiring above Metal4 and with
+a fan-in that stays within the registers behind the value, since a gate can match on every
+pattern and still differ. ``core_rst`` itself is taken only from the reset synchronizer's
+flop or a buffer of it. It picks the spare cells by place,
 from groups whose tie nets stay below Metal5, applies the connections to the layout netlist
 and compares the result with the resynthesized netlist before any layout work.
 ``eco/reset_seen_eco.tcl`` then makes the same connections in the routed database. The

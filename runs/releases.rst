@@ -1,11 +1,12 @@
 Releases
 ========
 
-Every release is the flat block ``tokay_rpo`` built from the RTL frozen at commit 562b67c
-(specification, section RTL freeze). The later releases change it only through the ECOs'
+Every release is the flat block ``tokay_rpo``. Releases 1.0 to 3.1 are built from the RTL
+frozen at commit 562b67c (specification, section RTL freeze), changed only through the ECOs'
 patches, eco/readback.patch for release 1.1 and eco/reset_seen.patch for release 1.2, which
-is applied after the first. Because the block is one flat level, the sign-off command's
-timing is the flat timing.
+is applied after the first. Releases 1.3, 2.1 and 3.2 take the RTL mended at commit c7e1793
+and the same patches. Because the block is one flat level, the sign-off command's timing is
+the flat timing.
 
 Each release comes from ``make signoff`` in a clean checkout, followed by ``signoff run
 CONFIG --release`` on the same build. Today ``make signoff`` builds everything from a clean
@@ -14,6 +15,22 @@ the five configurations and the project's own checks on each layout (clock inser
 flush, four-state start-up, controller simulation, floorplan and scan check), the model
 check and the mutant proofs. It runs every check, then fails with a line naming each one
 that failed.
+
+Releases 1.3, 2.1 and 3.2
+-------------------------
+
+Releases 1.3, 2.1 and 3.2 are releases 1.2, 2.0 and 3.1 with two mends in the RTL and scan
+insertion: ``scan_en`` reaches the scan flops, the clock gates and the capture select only
+through an AND gate with ``test_mode``, and a ring write that meets a core reset is held and
+carried out after the reset, so cause 5 is no longer logged. Each line is laid out again with
+its outline and every pin kept, and release 1.3 makes ECO 1 and ECO 2 again on a new base
+layout. Run releases-1.3-2.1-3.2 holds the causes, the tests before and after, the
+``clk_ring`` figures and the sign-off: a clean ``make signoff`` of commit f4ca7d1 (``SIGNOFF
+PASS`` on the base, compact and 125 MHz configurations) and a clean rebuild and sign-off of
+the three 1.x layouts at commit cfae51f (``SIGNOFF PASS`` on both ECO configurations). Setup
+is +0.637, +0.315 and +0.230 ns, hold +0.117, +0.117 and +0.103 ns, and release 3.2 takes
+31.15 mW. The base layout's utilization (57.1%) stays open, and no release run was made.
+Releases 1.2, 2.0 and 3.1 are built from commit 3efb4a7.
 
 Release 3.1
 -----------
