@@ -123,8 +123,10 @@ Sign-off
 --------
 
 A clean checkout of commit f4ca7d1 beside the locked limits ran ``make signoff
-SIGNOFF_RECORD=--record`` with an empty build folder. It gave ``SIGNOFF PASS`` on the base,
-compact and 125 MHz configurations and failed these, each mended afterwards:
+SIGNOFF_RECORD=--record`` with an empty build folder (159 minutes). It gave ``SIGNOFF PASS``
+on the base, compact and 125 MHz configurations, and the mutant proofs and the mutated bench
+copies passed. It ended ``sign-off FAILED: signoff-run(eco1) signoff-run(eco2)
+scan-shift(compact) scan-shift(g125) floorplan-check-final(base)``:
 
 =====================================  ==================================================  =========
 Failure                                Cause and mend                                      Commit
